@@ -2,19 +2,20 @@ SHELL := /bin/bash
 THREADS ?= 4
 SIGNOFF_CORES ?= 4
 
-.PHONY: all ci test lock bench bench-mwl_partition bench-mwl_top early
+.PHONY: all ci test lock bench bench-mwl_partition bench-mwl_top early signoff signoff-mwl_partition signoff-mwl_top
 
 all: ci
 
 include flow/flow.mk
 include model/model.mk
+include scripts/layout_checks.mk
 
 lock:
 	signoff lock
 
-# sources, benches and mutants of one level
+# sources, benches, coverage and mutants of one level
 bench-mwl_partition bench-mwl_top:
-	signoff run signoff/$(@:bench-%=%).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/$(@:bench-%=%).bench
+	signoff run signoff/$(@:bench-%=%).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/$(@:bench-%=%).bench
 
 bench: bench-mwl_partition bench-mwl_top
 
@@ -28,3 +29,15 @@ early: $(EARLY_INPUT)
 
 test ci:
 	scripts/ci.sh
+
+# Every level from its sources to GDS, then signoff at each level, the partition first, since the
+# top's check of its levels reads the partition's own run.
+signoff-mwl_partition:
+	$(MAKE) finish views handoff BLOCK=mwl_partition
+	signoff run signoff/mwl_partition.toml -j $(SIGNOFF_CORES)
+
+signoff-mwl_top: signoff-mwl_partition
+	$(MAKE) finish handoff BLOCK=mwl_top
+	signoff run signoff/mwl_top.toml -j $(SIGNOFF_CORES)
+
+signoff: signoff-mwl_top

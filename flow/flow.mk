@@ -9,14 +9,18 @@ STAMPS := $(BLOCK_DIR)/stamps
 TECH_FILE := $(BUILD)/tech/asap7.tcl
 DESIGN := designs/$(BLOCK).json
 BLOCK_FILES := $(wildcard flow/blocks/$(BLOCK)/*.tcl)
+# block files by the stages that read them
+block_files = $(wildcard $(foreach name,setup $(1),flow/blocks/$(BLOCK)/$(name).tcl))
 SDC_FILES := $(wildcard constraints/$(BLOCK).sdc constraints/$(BLOCK)_*.sdc)
 
 RTL_FILES = $(shell jq -r '.files[]' $(DESIGN))
 RTL_INCLUDES = $(shell jq -r '.inc // [] | .[]' $(DESIGN))
 RTL_HEADERS = $(foreach dir,$(RTL_INCLUDES),$(wildcard $(dir)/*.vh))
 
-# A block's own make rules may name further inputs of its stages, such as a hard block's views.
+# A block's own make rules may name further inputs of its stages, such as a hard block's views,
+# and of its last stage alone, such as a hard block's GDS.
 BLOCK_INPUTS :=
+FINISH_INPUTS :=
 -include flow/blocks/$(BLOCK)/block.mk
 
 OPENROAD = openroad -no_splash -exit -threads $(THREADS)
@@ -46,7 +50,7 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE tech synth floorplan place views check-floorplan check-floorplan-bad flow-cases flow-ci
+.PHONY: FORCE tech synth floorplan place cts groute route finish views handoff check-floorplan check-floorplan-bad flow-cases flow-ci
 FORCE:
 
 # technology set-up
@@ -64,28 +68,68 @@ $(BLOCK_DIR)/synth.v: $(STAMPS)/synth.sha
 synth: $(BLOCK_DIR)/synth.v
 
 # floorplan, scan-ready netlist, power grid
-$(eval $(call content_stamp,$(STAMPS)/floorplan.sha,$(BLOCK_DIR)/synth.v flow/lib/floorplan.tcl $(COMMON_TCL) $(BLOCK_FILES) $(TECH_FILE) $(BLOCK_INPUTS)))
+$(eval $(call content_stamp,$(STAMPS)/floorplan.sha,$(BLOCK_DIR)/synth.v flow/lib/floorplan.tcl $(COMMON_TCL) $(call block_files,floorplan) $(TECH_FILE) $(BLOCK_INPUTS)))
 $(BLOCK_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call run_stage,floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
 
 floorplan: $(BLOCK_DIR)/floorplan.odb
 
 # global placement, scan chains, repair
-$(eval $(call content_stamp,$(STAMPS)/place.sha,$(BLOCK_DIR)/floorplan.odb flow/lib/place.tcl flow/lib/clock.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/image.py $(COMMON_TCL) $(BLOCK_FILES) $(SDC_FILES) $(TECH_FILE) $(BLOCK_INPUTS)))
+$(eval $(call content_stamp,$(STAMPS)/place.sha,$(BLOCK_DIR)/floorplan.odb flow/lib/place.tcl flow/lib/clock.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/image.py $(COMMON_TCL) $(call block_files,clock) $(SDC_FILES) $(TECH_FILE) $(BLOCK_INPUTS)))
 $(BLOCK_DIR)/placed.odb: $(STAMPS)/place.sha
 	$(call run_stage,place,$(OPENROAD) flow/lib/place.tcl)
 
 place: $(BLOCK_DIR)/placed.odb
 
+# clock tree, hold repair
+$(eval $(call content_stamp,$(STAMPS)/cts.sha,$(BLOCK_DIR)/placed.odb flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/scan.tcl flow/lib/report.tcl $(COMMON_TCL) $(call block_files,clock tree) $(SDC_FILES) $(TECH_FILE)))
+$(BLOCK_DIR)/cts.odb: $(STAMPS)/cts.sha
+	$(call run_stage,cts,$(OPENROAD) flow/lib/cts.tcl)
+
+cts: $(BLOCK_DIR)/cts.odb
+
+# global route, repair on routed estimates, fill
+$(eval $(call content_stamp,$(STAMPS)/groute.sha,$(BLOCK_DIR)/cts.odb flow/lib/groute.tcl flow/lib/report.tcl $(COMMON_TCL) $(call block_files) $(SDC_FILES) $(TECH_FILE)))
+$(BLOCK_DIR)/groute.odb: $(STAMPS)/groute.sha
+	$(call run_stage,groute,$(OPENROAD) flow/lib/groute.tcl)
+
+groute: $(BLOCK_DIR)/groute.odb
+
+# detailed route
+$(eval $(call content_stamp,$(STAMPS)/route.sha,$(BLOCK_DIR)/groute.odb flow/lib/route.tcl $(COMMON_TCL) $(call block_files) $(TECH_FILE)))
+$(BLOCK_DIR)/routed.odb: $(STAMPS)/route.sha
+	$(call run_stage,route,$(OPENROAD) flow/lib/route.tcl)
+
+route: $(BLOCK_DIR)/routed.odb
+
+# extraction, netlist, GDS
+FINAL := $(BLOCK_DIR)/final.odb $(BLOCK_DIR)/final.gds $(BLOCK_DIR)/final.v $(BLOCK_DIR)/final.spef
+$(eval $(call content_stamp,$(STAMPS)/finish.sha,$(BLOCK_DIR)/routed.odb flow/lib/finish.tcl flow/lib/stream.py flow/lib/report.tcl flow/lib/image.py $(COMMON_TCL) $(call block_files) $(SDC_FILES) $(TECH_FILE) $(BLOCK_INPUTS) $(FINISH_INPUTS)))
+$(FINAL) &: $(STAMPS)/finish.sha
+	$(call run_stage,finish,$(OPENROAD) flow/lib/finish.tcl)
+
+finish: $(FINAL)
+
 # abstract and timing views, one session each
 VIEWS := $(BLOCK_DIR)/views/$(BLOCK).lef $(foreach corner,ss tt ff,$(BLOCK_DIR)/views/$(BLOCK)_$(corner).lib)
-$(eval $(call content_stamp,$(STAMPS)/views.sha,$(BLOCK_DIR)/placed.odb flow/lib/views.tcl flow/lib/clock.tcl $(COMMON_TCL) $(BLOCK_FILES) $(SDC_FILES) $(TECH_FILE)))
+$(eval $(call content_stamp,$(STAMPS)/views.sha,$(FINAL) flow/lib/views.tcl $(COMMON_TCL) $(call block_files) $(SDC_FILES) $(TECH_FILE)))
 $(BLOCK_DIR)/views/$(BLOCK).lef: $(STAMPS)/views.sha
 	$(call run_stage,views_lef,VIEW=lef $(OPENROAD) flow/lib/views.tcl)
 $(BLOCK_DIR)/views/$(BLOCK)_%.lib: $(STAMPS)/views.sha
 	$(call run_stage,views_$*,VIEW=$* $(OPENROAD) flow/lib/views.tcl)
 
 views: $(VIEWS)
+
+# hand-off set: GDS, LEF, Liberty per corner, netlist, SPEF and the constraints of every mode
+HANDOFF := $(BLOCK_DIR)/handoff
+handoff: $(FINAL) $(VIEWS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BLOCK_DIR)/final.gds $(HANDOFF)/$(BLOCK).gds
+	cp $(BLOCK_DIR)/final.v $(HANDOFF)/$(BLOCK).v
+	cp $(BLOCK_DIR)/final.spef $(HANDOFF)/$(BLOCK).spef
+	cp $(VIEWS) $(SDC_FILES) $(HANDOFF)/
+	@echo "$(BLOCK): hand-off in $(HANDOFF)"
 
 # floorplan and scan targets on the placed block
 check-floorplan: $(BLOCK_DIR)/placed.odb $(TECH_FILE)

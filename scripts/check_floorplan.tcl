@@ -1,5 +1,11 @@
 source flow/lib/common.tcl
 
+# the top has a check of its own
+if {$block(level) eq "top"} {
+  source scripts/check_floorplan_top.tcl
+}
+source scripts/physical_checks/common.tcl
+
 set database $flow(build)/placed.odb
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
@@ -9,20 +15,6 @@ read_db $database
 
 set top [ord::get_db_block]
 set units [$top getDbUnitsPerMicron]
-set failures 0
-
-proc verdict {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failures
-  }
-}
-
-proc microns {value} {
-  return [expr {double($value) / $::units}]
-}
 
 # utilization at the floorplan's cell area
 set core [$top getCoreArea]
@@ -168,41 +160,6 @@ verdict scan_flops [expr {[llength $plain] == 0}] \
   "[llength $scan_flops] scan flops, [llength $plain] others [lrange $plain 0 4]"
 
 # chains
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-# The scan flop or output gate that a chain reaches from a net, searched
-# through the buffer trees that repair builds on shared nets.
-proc chain_step {net} {
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [net_loads $net] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* $master] && $pin eq "SI"} {
-        return [list flop $inst]
-      }
-      if {[string match "$::block(scan_out)_gate*" [$inst getName]]} {
-        return [list out $inst]
-      }
-      if {[string match BUF* $master] || [string match INV* $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return {}
-}
-
 set enable_net [$top findNet $block(scan_enable)]
 set wrong_enable 0
 foreach inst $scan_flops {

@@ -17,58 +17,79 @@ proc clock_root {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-# Chains are stitched on the placed netlist, in a serpentine over the rows,
-# one band of rows a chain. QN feeds the next SI, so every other flop holds
-# the inverse of the shifted bit. A chain's end passes to scan_out through an
-# AND with test_mode, so scan_out is constant in functional mode.
+# Chains are stitched on the placed netlist. Flops are taken a clock net at a time, the nets in a
+# serpentine over bands of the die by their centroid and each net's flops in a serpentine over its
+# rows, so that after the tree most hops join two flops on one leaf buffer and need no hold repair.
+# QN feeds the next SI, so every other flop holds the inverse of the shifted bit. A chain's end
+# passes to scan_out through an AND with test_mode, so scan_out is constant in functional mode.
+# Stitching again, after the tree, reuses the output gates.
+proc serpentine {entries band} {
+  set bands {}
+  foreach entry $entries {
+    dict lappend bands [expr {int([lindex $entry 0] / $band)}] $entry
+  }
+  set ordered {}
+  set index 0
+  foreach key [lsort -integer [dict keys $bands]] {
+    set row [lsort -real -index 1 [dict get $bands $key]]
+    if {$index % 2} {
+      set row [lreverse $row]
+    }
+    set ordered [concat $ordered $row]
+    incr index
+  }
+  return $ordered
+}
+
 proc stitch_scan_chains {} {
-  global block
+  global block tech
   set db [ord::get_db]
   set top [ord::get_db_block]
-  set flops [dict create]
+  set units [$top getDbUnitsPerMicron]
+  set row_band [expr {round($tech(row_height) * $units)}]
+  set net_band [expr {round(10.0 * $units)}]
+  set test_mode [$top findNet [lindex $block(test_enable) end]]
+  set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+  set stitched 0
+  set by_net [dict create]
   foreach inst [$top getInsts] {
     # Repair can resize a scan flop to a drive outside the scan map, so flops are found by their SI pin.
     if {[$inst findITerm SI] eq "NULL"} {
       continue
     }
-    set domain [clock_root [[$inst findITerm CLK] getNet]]
+    set clock_net [[$inst findITerm CLK] getNet]
     lassign [$inst getLocation] x y
-    dict lappend flops $domain [list $y $x $inst]
+    dict lappend by_net [clock_root $clock_net] [$clock_net getName] [list $y $x $inst]
   }
-  set test_mode [$top findNet [lindex $block(test_enable) end]]
-  set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
-  set stitched 0
   dict for {domain chains} $block(scan_chains) {
-    if {![dict exists $flops $domain]} {
+    if {![dict exists $by_net $domain]} {
       flow_fail "no scan flops on clock $domain"
     }
-    set ordered [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $domain]]]
-    set rows {}
-    set row_y ""
-    set row {}
-    foreach entry $ordered {
-      if {[lindex $entry 0] ne $row_y && [llength $row]} {
-        lappend rows $row
-        set row {}
-      }
-      set row_y [lindex $entry 0]
-      lappend row [lindex $entry 2]
+    set groups [dict create]
+    foreach {net entry} [dict get $by_net $domain] {
+      dict lappend groups $net $entry
     }
-    lappend rows $row
-    set serpentine {}
-    set index 0
-    foreach row $rows {
-      if {$index % 2} {
-        set row [lreverse $row]
+    set centres {}
+    dict for {net members} $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $members {
+        set sum_y [expr {$sum_y + [lindex $entry 0]}]
+        set sum_x [expr {$sum_x + [lindex $entry 1]}]
       }
-      set serpentine [concat $serpentine $row]
-      incr index
+      lappend centres [list [expr {$sum_y / [llength $members]}] [expr {$sum_x / [llength $members]}] $net]
+    }
+    set ordered {}
+    foreach centre [serpentine $centres $net_band] {
+      foreach entry [serpentine [dict get $groups [lindex $centre 2]] $row_band] {
+        lappend ordered [lindex $entry 2]
+      }
     }
     set count [llength $chains]
-    set length [expr {int(ceil(double([llength $serpentine]) / $count))}]
+    set length [expr {int(ceil(double([llength $ordered]) / $count))}]
     foreach chain $chains {
-      set members [lrange $serpentine 0 [expr {$length - 1}]]
-      set serpentine [lrange $serpentine $length end]
+      set members [lrange $ordered 0 [expr {$length - 1}]]
+      set ordered [lrange $ordered $length end]
       set previous [$top findNet $block(scan_in)\[$chain\]]
       foreach inst $members {
         set input [$inst findITerm SI]
@@ -80,6 +101,13 @@ proc stitch_scan_chains {} {
           [$inst findITerm QN] connect $previous
         }
         incr stitched
+      }
+      set gate [$top findInst "$block(scan_out)_gate$chain"]
+      if {$gate ne "NULL"} {
+        set input [$gate findITerm A]
+        $input disconnect
+        $input connect $previous
+        continue
       }
       set output [$top findBTerm $block(scan_out)\[$chain\]]
       set old [$output getNet]
@@ -100,6 +128,14 @@ proc stitch_scan_chains {} {
       set core [$top getCoreArea]
       $gate setLocation [$pin xMin] [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [[$gate getMaster] getHeight]))}]
       $gate setPlacementStatus PLACED
+    }
+  }
+
+  # Nets made for a QN that no longer feeds a chain are removed.
+  foreach net [$top getNets] {
+    if {[string match *__scan_out [$net getName]] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      [lindex [$net getITerms] 0] disconnect
+      odb::dbNet_destroy $net
     }
   }
   puts "scan: $stitched flops stitched into [llength [concat {*}[dict values $block(scan_chains)]]] chains"

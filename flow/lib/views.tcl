@@ -1,5 +1,4 @@
 source flow/lib/common.tcl
-source flow/lib/clock.tcl
 
 set view $::env(VIEW)
 set out $flow(build)/views
@@ -7,7 +6,7 @@ file mkdir $out
 
 if {$view eq "lef"} {
   read_physical
-  read_db $flow(build)/placed.odb
+  read_db $flow(build)/final.odb
   write_abstract_lef -bloat_occupied_layers $out/$block(name).lef
   exit
 }
@@ -15,9 +14,9 @@ if {$view eq "lef"} {
 # One corner a session: with several loaded, every view takes the slow
 # clock-to-output. The driver is left out of the constraints, since the top
 # times its own drivers into the view.
-load_block $flow(build)/placed.odb $view
+load_block $flow(build)/final.odb $view
 set ::timing_view 1
+set ::clock_tree_built 1
 read_constraints $block(sdc,func)
-apply_clock_estimate
-estimate_parasitics -placement
+read_spef $flow(build)/final.spef
 write_timing_model -library_name $block(name)_$view -cell_name $block(name) $out/$block(name)_$view.lib

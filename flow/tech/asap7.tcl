@@ -165,6 +165,20 @@ if {[make_var MAX_ROUTING_LAYER] ne "M7"} {
   fail "platform routing stack changed"
 }
 
+# extraction and streaming
+set rcx_rules [string map [list {$(PLATFORM_DIR)} $platform] [make_var RCX_RULES]]
+set layer_map [string map [list {$(PLATFORM_DIR)} $platform] [make_var KLAYOUT_TECH_FILE]]
+set cell_gds {}
+foreach vt $vts {
+  set tag [dict get $vt_tags $vt]
+  lappend cell_gds $platform/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+foreach path [concat $rcx_rules $layer_map $cell_gds] {
+  if {![file exists $path]} {
+    fail "missing $path"
+  }
+}
+
 set out [open $output.tmp w]
 puts $out "set tech(kit) asap7"
 puts $out "set tech(platform) [list $platform]"
@@ -199,6 +213,14 @@ puts $out "set tech(fillers) [list $fillers]"
 puts $out "set tech(scan_map) [list $scan_map]"
 puts $out "set tech(slvt_pattern) *_ASAP7_75t_SL"
 puts $out "set tech(slvt_cap) 0.25"
+puts $out "set tech(rcx_rules) [list $rcx_rules]"
+puts $out "set tech(layer_map) [list $layer_map]"
+puts $out "set tech(cell_gds) [list $cell_gds]"
+# The kit's fakeram macros have LEF and Liberty only, so their cells stream empty.
+puts $out "set tech(stream_allow_empty) {fakeram.*}"
+# The platform gives M8 and M9 no resistance, which stops drop analysis, so
+# the extraction rules' values are given for them.
+puts $out "set tech(upper_layer_rc) {M8 8.4e-3 M9 8.9e-3}"
 foreach {level limits} $layers {
   dict for {key value} $limits {
     puts $out "set tech(layers,$level,$key) $value"

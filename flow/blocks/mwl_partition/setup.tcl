@@ -31,4 +31,12 @@ set block(pin_layer) M5
 
 # placement
 set block(place_density) 0.62
+# The functional constraints hold the test enables constant, so repair_design would leave their nets,
+# which reach every flop, unbuffered. Their case analysis is lifted for that step.
+set block(repair_free_enables) {scan_en test_mode}
 set block(threads) 4
+
+# routing
+set block(route_adjustment) 0.25
+set block(route_adjustment_m2) 0.5
+set block(route_violations_allowed) 0

@@ -5,3 +5,8 @@ BLOCK_INPUTS += $(PARTITION_VIEWS)
 # The partition's own stamps decide whether its views must be rebuilt.
 $(PARTITION_VIEWS) &: FORCE
 	$(MAKE) views BLOCK=mwl_partition
+
+# The GDS is read only when the top is streamed, so only the last stage depends on it.
+FINISH_INPUTS += $(BUILD)/mwl_partition/final.gds
+$(BUILD)/mwl_partition/final.gds: FORCE
+	$(MAKE) finish BLOCK=mwl_partition

@@ -1,8 +1,17 @@
 # estimates before the tree
-# The trunk from the north pin to the farthest root gate is about 450 um of buffered M5, so each
-# partition's clock pin is expected near 200 ps at SS. The partitions' registers sit about 200 ps
-# inside their pins, and the top's own registers are balanced to land with them near 400 ps. The
-# sram_lead entry is applied to every hard macro's clock pin, which at this level means the partitions.
-set clock(latency) 400
-set clock(sram_lead) 200
-set clock(gate_lead) 60
+# The partition trunk from the north pin to the farthest root gate is about 450 um of buffered M5,
+# so each partition's clock pin is expected near 180 ps at SS. Behind its root gate, a partition's
+# registers sit about 420 ps inside the pin, and the top's own registers are delayed at their root
+# to land with them near 600 ps. The sram_lead entry applies to every hard macro's clock pin, which
+# at this level means the partitions.
+set clock(latency) 600
+set clock(sram_lead) 420
+set clock(gate_lead) 90
+
+# tree
+# The partitions' insertion delay is met by the root gates' own trunk and a delay at the register
+# tree's root, so the tree builder leaves it out rather than padding every other branch.
+set clock(cts_args) {-no_insertion_delay}
+set clock(macro_pin) clk
+set clock(sram_buffer_delay) 15
+set clock(hold_buffer_percent) 40

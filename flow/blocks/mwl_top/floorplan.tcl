@@ -324,11 +324,10 @@ dict for {k inst} $partitions {
 place_pin -pin_name clk -layer M5 -location "$clock_x $die_height" -pin_size {0.024 0.384} \
   -force_to_die_boundary
 
-set_io_pin_constraint -pin_names [ports ti_*] -region "left:$spine_low-$spine_high"
-set_io_pin_constraint -pin_names [concat [ports ahb_*] hclk hresetn] \
-  -region "left:$spine_high-[expr {$spine_high + 30}]"
-set_io_pin_constraint -pin_names [concat rst_n scan_en test_mode [ports scan_in*] [ports scan_out*]] \
-  -region "left:[expr {$spine_low - 40}]-$spine_low"
+# All west pins, about 860, fall within the spine, since the end channels cannot carry them north or
+# south. The intake takes the middle, the AHB port the north part and the test and reset pins the south.
+set west_pins [concat [ports ti_*] [ports ahb_*] hclk hresetn rst_n scan_en test_mode [ports scan_in*] [ports scan_out*]]
+set_io_pin_constraint -pin_names $west_pins -region "left:$spine_low-$spine_high"
 set_io_pin_constraint -pin_names [ports rr_*] -region "right:$spine_low-$spine_high"
 place_pins -hor_layers {M4 M6} -ver_layers {M5}
 

@@ -7,6 +7,7 @@ set block(hard_blocks) {
     lib,ss build/mwl_partition/views/mwl_partition_ss.lib
     lib,tt build/mwl_partition/views/mwl_partition_tt.lib
     lib,ff build/mwl_partition/views/mwl_partition_ff.lib
+    gds build/mwl_partition/final.gds
   }
 }
 
@@ -38,7 +39,8 @@ set block(sdc,shift) constraints/mwl_top_shift.sdc
 # Partition chains 0 to 63 pass through the partitions. The top has its own chains on each clock.
 set block(scan_enable) scan_en
 set block(test_enable) {scan_en test_mode}
-set block(non_scan_flops) {}
+# The reset synchronizers keep their asynchronous reset and stay off the chains.
+set block(non_scan_flops) {u_core_reset.stage1* u_fabric_reset.stage1* core_rst_n$* fabric_rst_n$*}
 set block(scan_in) scan_in
 set block(scan_out) scan_out
 set block(scan_chains) {clk {64 65 66 67 68 69 70} hclk {71}}
@@ -61,3 +63,8 @@ set block(repair_timing_effort) {-max_passes 50 -max_iterations 1000}
 # Cells that land in the tracker's fence must leave it across half its 55 um height.
 set block(max_displacement) {150 60}
 set block(release_fences) 1
+
+# routing
+set block(route_adjustment) 0.25
+set block(route_adjustment_m2) 0.5
+set block(route_violations_allowed) 0

@@ -1,0 +1,47 @@
+import re
+import sys
+
+import pya
+
+definition, output, top_name, layer_map, lef_files, gds_files, allow_empty = sys.argv[1:8]
+
+technology = pya.Technology()
+technology.load(layer_map)
+options = technology.load_layout_options
+# The technology's LEF paths count from the DEF's folder, so every LEF is given by its full path.
+options.lefdef_config.lef_files = lef_files.split()
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(definition, options)
+top = layout.cell(top_name)
+
+# Cells keep only their LEF abstract after the DEF is read. Each is emptied and filled from the GDS
+# files, a hard block's first, and the library's last, overwriting the copies the block brought.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+        cell.clear()
+
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in gds_files.split():
+    layout.read(path, merge)
+
+result = pya.Layout()
+result.dbu = layout.dbu
+result.create_cell(top_name).copy_tree(top)
+
+errors = 0
+allowed = re.compile(allow_empty)
+for cell in result.each_cell():
+    if cell.is_empty() and not allowed.match(cell.name):
+        print(f"stream: cell {cell.name} has no layout")
+        errors += 1
+    if cell.name != top_name and cell.parent_cells() == 0:
+        print(f"stream: orphan cell {cell.name}")
+        errors += 1
+if errors:
+    sys.exit(1)
+
+result.write(output)
+print(f"stream: {output} written, {result.cells()} cells")
