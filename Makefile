@@ -9,6 +9,7 @@ all: ci
 include flow/flow.mk
 include model/model.mk
 include scripts/layout_checks.mk
+include scripts/sim_checks.mk
 
 lock:
 	signoff lock

@@ -12,3 +12,5 @@ Reference manual of the mesh-shading workgroup launcher.
    models
    integration
    design_review
+   checks_simulation
+   checks_layout

@@ -1,0 +1,59 @@
+BLOCK ?= mwl_partition
+BUILD ?= build
+SIM_THREADS ?= 3
+SIM_CHECKS_DIR = $(BUILD)/$(BLOCK)/checks
+
+# scan shift through every chain of the layout netlist
+NETLIST ?= $(BUILD)/$(BLOCK)/final.v
+PARTITION_NETLIST ?= $(BUILD)/mwl_partition/final.v
+
+# four-state reset run on the RTL and the synthesized netlist
+SYNTH_NETLIST ?= $(BUILD)/$(BLOCK)/synth.v
+PARTITION_SYNTH_NETLIST ?= $(BUILD)/mwl_partition/synth.v
+
+.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad
+
+check-scan:
+	@SIM_THREADS=$(SIM_THREADS) bash scripts/scan_shift/run.sh $(BLOCK) $(NETLIST) $(PARTITION_NETLIST) $(SIM_CHECKS_DIR)/scan
+
+# One SI of a chain at this level moved to another chain must fail the check.
+check-scan-bad:
+	@rm -rf $(SIM_CHECKS_DIR)/scan_bad_case
+	@mkdir -p $(SIM_CHECKS_DIR)/scan_bad_case
+	@[ -f $(NETLIST) ] || { echo "FAIL scan_shift_simulation $(BLOCK): no netlist $(NETLIST)"; exit 1; }
+	@bash scripts/scan_shift/cell_models.sh $(SIM_CHECKS_DIR)/scan_bad_case/cells.v
+	@python3 scripts/scan_shift/chains.py models --netlist $(NETLIST) \
+	  $(if $(filter mwl_top,$(BLOCK)),--netlist $(PARTITION_NETLIST)) \
+	  --models $(SIM_CHECKS_DIR)/scan_bad_case/cells.v --external fakeram_256x128 --external fakeram7_128x64 \
+	  --out $(SIM_CHECKS_DIR)/scan_bad_case/extra.v
+	@python3 scripts/scan_shift/chains.py trace --block $(BLOCK) --netlist $(NETLIST) \
+	  $(if $(filter mwl_top,$(BLOCK)),--partition $(PARTITION_NETLIST)) \
+	  --models $(SIM_CHECKS_DIR)/scan_bad_case/cells.v --models $(SIM_CHECKS_DIR)/scan_bad_case/extra.v \
+	  --out $(SIM_CHECKS_DIR)/scan_bad_case/chains.json --instance $(SIM_CHECKS_DIR)/scan_bad_case/dut.vh \
+	  > $(SIM_CHECKS_DIR)/scan_bad_case/trace.log
+	@python3 tests/cases/scan_si_reconnect.py --netlist $(NETLIST) --chains $(SIM_CHECKS_DIR)/scan_bad_case/chains.json \
+	  --out $(SIM_CHECKS_DIR)/scan_bad_case/netlist.v
+	@if SIM_THREADS=$(SIM_THREADS) bash scripts/scan_shift/run.sh $(BLOCK) $(SIM_CHECKS_DIR)/scan_bad_case/netlist.v \
+	    $(PARTITION_NETLIST) $(SIM_CHECKS_DIR)/scan_bad > $(SIM_CHECKS_DIR)/scan_bad.log 2>&1; then \
+	  tail -n 1 $(SIM_CHECKS_DIR)/scan_bad.log; echo "scan_shift_simulation passed a broken chain"; exit 1; fi
+	@grep -qE '^FAIL .* [1-9][0-9]* chains wrong in simulation' $(SIM_CHECKS_DIR)/scan_bad.log || \
+	  { tail -n 5 $(SIM_CHECKS_DIR)/scan_bad.log; echo "the simulation did not see the broken chain"; exit 1; }
+	@grep -E '^(error|FAIL)' $(SIM_CHECKS_DIR)/scan_bad.log | tail -n 6
+
+check-reset-x:
+	@bash scripts/reset_x/run.sh $(BLOCK) $(SIM_CHECKS_DIR)/reset_x rtl $(SYNTH_NETLIST) $(PARTITION_SYNTH_NETLIST)
+
+# The RTL with one reset term removed must fail the check.
+RESET_X_CASE = $(if $(filter mwl_top,$(BLOCK)),reset_x_release_valid,reset_x_credit_count)
+
+check-reset-x-bad:
+	@rm -rf $(SIM_CHECKS_DIR)/reset_x_bad_rtl
+	@mkdir -p $(SIM_CHECKS_DIR)/reset_x_bad_rtl
+	@cp rtl/*.v rtl/*.vh $(SIM_CHECKS_DIR)/reset_x_bad_rtl/
+	@bash tests/cases/$(RESET_X_CASE).sh $(SIM_CHECKS_DIR)/reset_x_bad_rtl
+	@if bash scripts/reset_x/run.sh $(BLOCK) $(SIM_CHECKS_DIR)/reset_x_bad $(SIM_CHECKS_DIR)/reset_x_bad_rtl \
+	    > $(SIM_CHECKS_DIR)/reset_x_bad.log 2>&1; then \
+	  tail -n 1 $(SIM_CHECKS_DIR)/reset_x_bad.log; echo "reset_x_simulation passed an RTL with a reset removed"; exit 1; fi
+	@grep -qE '^FAIL .* unknown' $(SIM_CHECKS_DIR)/reset_x_bad.log || \
+	  { tail -n 5 $(SIM_CHECKS_DIR)/reset_x_bad.log; echo "the run failed without an unknown output"; exit 1; }
+	@tail -n 1 $(SIM_CHECKS_DIR)/reset_x_bad.log
