@@ -10,6 +10,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/layout_checks.mk
 include scripts/sim_checks.mk
+include scripts/power_checks.mk
 
 lock:
 	signoff lock

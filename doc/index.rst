@@ -14,3 +14,4 @@ Reference manual of the mesh-shading workgroup launcher.
    design_review
    checks_simulation
    checks_layout
+   checks_power
