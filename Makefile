@@ -2,7 +2,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 SIGNOFF_CORES ?= 4
 
-.PHONY: all ci test lock bench bench-mwl_partition bench-mwl_top early signoff signoff-mwl_partition signoff-mwl_top
+.PHONY: all ci test lock bench bench-mwl_partition bench-mwl_top early signoff
 
 all: ci
 
@@ -32,14 +32,7 @@ early: $(EARLY_INPUT)
 test ci:
 	scripts/ci.sh
 
-# Every level from its sources to GDS, then signoff at each level, the partition first, since the
-# top's check of its levels reads the partition's own run.
-signoff-mwl_partition:
-	$(MAKE) finish views handoff BLOCK=mwl_partition
-	signoff run signoff/mwl_partition.toml -j $(SIGNOFF_CORES)
-
-signoff-mwl_top: signoff-mwl_partition
-	$(MAKE) finish handoff BLOCK=mwl_top
-	signoff run signoff/mwl_top.toml -j $(SIGNOFF_CORES)
-
-signoff: signoff-mwl_top
+# Every level from its sources to GDS, signoff at each level, the partition first, since the top's
+# check of its levels reads the partition's own run, and then the project's own checks.
+signoff:
+	scripts/signoff.sh

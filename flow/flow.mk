@@ -89,7 +89,7 @@ $(BLOCK_DIR)/cts.odb: $(STAMPS)/cts.sha
 cts: $(BLOCK_DIR)/cts.odb
 
 # global route, repair on routed estimates, fill
-$(eval $(call content_stamp,$(STAMPS)/groute.sha,$(BLOCK_DIR)/cts.odb flow/lib/groute.tcl flow/lib/report.tcl $(COMMON_TCL) $(call block_files) $(SDC_FILES) $(TECH_FILE)))
+$(eval $(call content_stamp,$(STAMPS)/groute.sha,$(BLOCK_DIR)/cts.odb flow/lib/groute.tcl flow/lib/clock.tcl flow/lib/report.tcl $(COMMON_TCL) $(call block_files,clock) $(SDC_FILES) $(TECH_FILE)))
 $(BLOCK_DIR)/groute.odb: $(STAMPS)/groute.sha
 	$(call run_stage,groute,$(OPENROAD) flow/lib/groute.tcl)
 

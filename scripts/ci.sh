@@ -4,21 +4,8 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 rm -f build/ci/*.result
 
-# each step writes its verdict to a file, so that two lanes can run side by side
-step() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    echo "pass" > build/ci/$name.result
-    echo "pass  $name  ($((SECONDS - start)) s)"
-  else
-    echo "fail" > build/ci/$name.result
-    echo "FAIL  $name  ($((SECONDS - start)) s)"
-    tail -n 40 "$log"
-  fi
-}
+STEP_DIR=build/ci
+source scripts/steps.sh
 
 step lock signoff lock
 
@@ -35,19 +22,19 @@ layout() {
   step floorplan-partition make check-floorplan BLOCK=mwl_partition THREADS=2
   step floorplan-check-fails make check-floorplan-bad BLOCK=mwl_partition THREADS=2
   step flow-gate-fails make flow-cases BLOCK=mwl_partition THREADS=2
+  step slvt-partition make check-slvt BLOCK=mwl_partition DB=build/mwl_partition/placed.odb
+  step slvt-check-fails make check-slvt-bad BLOCK=mwl_partition DB=build/mwl_partition/placed.odb
+  step channels-partition make check-channels BLOCK=mwl_partition DB=build/mwl_partition/placed.odb
+  step channels-check-fails make check-channels-bad BLOCK=mwl_partition DB=build/mwl_partition/placed.odb
   step synth-top make synth BLOCK=mwl_top
   step early-top make early BLOCK=mwl_top SIGNOFF_CORES=2
+  step reset-x-partition make check-reset-x BLOCK=mwl_partition
+  step reset-x-top make check-reset-x BLOCK=mwl_top
+  step reset-x-check-fails make check-reset-x-bad BLOCK=mwl_partition
 }
 
 sources &
 layout &
 wait
 
-passed=$(grep -l pass build/ci/*.result | wc -l)
-failed=$(grep -l fail build/ci/*.result | wc -l)
-echo
-if [ "$failed" -ne 0 ]; then
-  echo "failed steps: $(grep -l fail build/ci/*.result | xargs -n1 basename | sed 's/\.result//' | tr '\n' ' ')"
-fi
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci

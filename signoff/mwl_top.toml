@@ -1,4 +1,4 @@
-include = "signoff/mwl_top.limits.toml"
+include = ["signoff/mwl_top.limits.toml", "signoff/mwl_top.sources.toml"]
 design = "designs/mwl_top.json"
 
 [files]
@@ -35,6 +35,10 @@ reason = "scan flops are swapped in and chains stitched by the flow after synthe
 
 [power]
 workload = "test=workload"
+
+[[rebuilt]]
+committed = "signoff/mwl_top.sources.toml"
+built = "build/mwl_top/mwl_top.sources.toml"
 
 [[crossing]]
 scheme = "reset"

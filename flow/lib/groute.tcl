@@ -1,15 +1,12 @@
 source flow/lib/common.tcl
+source flow/lib/clock.tcl
 
 load_block $flow(build)/cts.odb {ss ff}
 set ::clock_tree_built 1
 read_constraints $block(sdc,func)
-unset_case_analysis [get_ports $block(test_enable)]
 
 # global route
-# Tracks are derated evenly, as the platform does, and more on M2, where the pin access of the
-# dense rows is made.
 set_global_routing_layer_adjustment [block_layer signal_min]-[block_layer signal_max] $block(route_adjustment)
-set_global_routing_layer_adjustment M2 $block(route_adjustment_m2)
 set start [clock seconds]
 global_route -congestion_iterations 50 -congestion_report_file $flow(build)/groute_congestion.rpt -verbose
 puts "groute: global_route [expr {[clock seconds] - $start}] s"
@@ -20,7 +17,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $margin(route) -skip_last_gasp -skip_gate_cloning
-repair_timing -hold -hold_margin $margin(hold) -allow_setup_violations
+# test enables free for hold alone, as after the tree
+unset_case_analysis [get_ports $block(test_enable)]
+repair_timing -hold -hold_margin $margin(hold) -allow_setup_violations -max_buffer_percent $clock(hold_buffer_percent)
+set_case_analysis 0 [get_ports $block(test_enable)]
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow(build)/groute_congestion_repair.rpt
 puts "groute: repair [expr {[clock seconds] - $start}] s"
@@ -35,7 +35,6 @@ check_supplies
 write_db $flow(build)/groute.odb
 
 # report at SS in the functional mode
-set_case_analysis 0 [get_ports $block(test_enable)]
 estimate_parasitics -global_routing
 source flow/lib/report.tcl
 report_stage groute

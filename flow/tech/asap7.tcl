@@ -140,9 +140,13 @@ set hold_buffer BUFx2_ASAP7_75t_L
 set tie_hi {TIEHIx1_ASAP7_75t_L H}
 set tie_lo {TIELOx1_ASAP7_75t_L L}
 set tap_cell TAPCELL_ASAP7_75t_L
+# Fillers come in every flavour in use, since the placer fills each gap with the flavour of its
+# neighbours.
 set fillers {}
-foreach name [make_var FILL_CELLS_T] {
-  lappend fillers ${name}L
+foreach vt $vts {
+  foreach name [make_var FILL_CELLS_T] {
+    lappend fillers ${name}[dict get $vt_tags $vt]
+  }
 }
 require_cells [concat $clock_buffers $clock_gate $hold_buffer [lindex $tie_hi 0] \
   [lindex $tie_lo 0] $tap_cell $fillers]

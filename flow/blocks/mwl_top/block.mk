@@ -10,3 +10,10 @@ $(PARTITION_VIEWS) &: FORCE
 FINISH_INPUTS += $(BUILD)/mwl_partition/final.gds
 $(BUILD)/mwl_partition/final.gds: FORCE
 	$(MAKE) finish BLOCK=mwl_partition
+
+# bump sources for sign-off's drop analysis, committed as signoff/mwl_top.sources.toml
+$(BUILD)/mwl_top/mwl_top.sources.toml: $(BUILD)/mwl_top/floorplan.odb flow/blocks/mwl_top/bumps.tcl
+	$(call run_stage,bumps,SOURCES=$@ $(OPENROAD) flow/blocks/mwl_top/bumps.tcl)
+
+bumps: $(BUILD)/mwl_top/mwl_top.sources.toml
+	cp $< signoff/mwl_top.sources.toml

@@ -66,5 +66,4 @@ set block(release_fences) 1
 
 # routing
 set block(route_adjustment) 0.25
-set block(route_adjustment_m2) 0.5
 set block(route_violations_allowed) 0

@@ -82,10 +82,9 @@ puts "cts: root gates moved to the partition trunk"
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
-    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
-    set sum [expr {$sum + [$path arrival]}]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
-  return [expr {$sum / [llength $pins] * 1e12}]
+  return [expr {$sum / [llength $pins]}]
 }
 
 set view [open [dict get $block(hard_blocks) mwl_partition lib,ss]]
@@ -93,7 +92,8 @@ set text [read $view]
 close $view
 set insertion {}
 foreach kind {min max} {
-  if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+  set start [string first "timing_type : ${kind}_clock_tree_path" $text]
+  if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)"} $text -> value]} {
     flow_fail "the partition view gives no ${kind}_clock_tree_path"
   }
   lappend insertion $value
