@@ -164,11 +164,13 @@ Along the spine from west to east lie the west pins and the intake, the AHB bloc
 Clock plan
 ----------
 
-clk enters on the north edge in the channel between partitions 1 and 2, at the middle of the die. A buffered trunk runs down that channel to the spine centre (about 169 um) and then along the spine as a balanced fishbone to the farthest root gate (about 249 um), about 418 um in all. A west pin would have needed about 586 um to the root gate of partition 3. The fishbone's taps feed the top's register groups and the eight root gates, each gate with its enable register on the same tap.
+clk enters on the north edge in the channel between partitions 1 and 2, at the middle of the die. A buffered trunk runs down that channel to the spine centre (about 169 um) and then along the spine as a fishbone to the farthest root gate (about 249 um), about 418 um in all. A west pin would have needed about 586 um to the root gate of partition 3. The trunk feeds the eight root gates alone: one buffer at the centre drives a branch buffer midway between the two columns on each side, and each branch buffer drives a tap at each of its columns, which clocks the north and the south root gate of that column. Every gate is therefore the same number of buffers and about the same wire from the pin.
 
-Port budgets count from the mean clock arrival at the top's registers. The partitions' registers on port paths sit at the top's latency to the partition clock pin plus the partition's insertion delay, read from its timing model, and must land within the sign-off clocks check's window of that mean (on ASAP7, 5% of the period or 30 ps). The top's tree is balanced to place them there. Before the tree is built, the flow times with an estimated latency so that placement slack predicts routed slack.
+The top's own registers, the root gates' enable registers among them, hang on a tree of their own from the same pin, which the tree builder builds and balances across its clock gates. Port budgets count from the mean clock arrival at the top's registers. The partitions' registers on port paths sit at the trunk's latency to the partition clock pin, plus the root gate, plus the partition's insertion delay, read as the mean of the minimum and maximum clock tree paths in its timing model. The register tree is delayed at its root, one buffer at a time, until its mean arrival comes within 8 ps of that figure, so that both sets of registers fall within the sign-off clocks check's window (on ASAP7, 5% of the period or 30 ps). Before the tree is built, the flow times with an estimated latency (600 ps at the top's registers and 180 ps at the partitions' clock pins) so that placement slack predicts routed slack.
 
-Inside a partition a tree runs from its clock pin, with clock gates inferred for enabled register groups (ICGx1 with SE on the test enable). The SRAM Liberty asks 50 ps of hold on every input at every corner, which a register beside the pin misses at FF by about 18 ps. The SRAM clock pins are therefore built about 40 ps ahead of their channel registers, as a planned skew written in the clock file with its reason, and the channels keep room for about five hold buffers per input.
+Inside a partition a tree runs from its clock pin, with clock gates inferred for enabled register groups (ICGx1 with SE on the test enable). The tree builder balances the gated branches against the free ones with delay buffers at the root of the free branch, which puts the registers about 380 ps after the pin at SS and the clock gates about 90 ps ahead of them. The flow's estimate before the tree uses these figures.
+
+The SRAM Liberty asks 50 ps of hold on every input at every corner, which a register beside the pin misses at FF. The SRAM clock pins are therefore taken off the net before the tree is built, and each SRAM then gets a clock buffer of its own beside its pin, fed from the buffer of the free-running tree within reach whose output lands nearest 110 ps ahead of the registers' mean at SS (about 65 ps at FF). A gated branch never feeds an SRAM. Hanging the pins on a net of the tree instead left them behind their registers, because of the wire from the tree's net to the pin, and took 8,590 hold buffers. The scan chains are stitched again after the tree, a leaf net at a time, so that hold repair sees only the hops between leaves.
 
 hclk enters on the west edge and has a small tree for the AHB block and the hclk half of the crossings.
 

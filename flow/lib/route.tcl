@@ -4,9 +4,7 @@ load_block $flow(build)/groute.odb ss
 
 # detailed route
 set start [clock seconds]
-detailed_route -output_drc $flow(build)/route_drc.rpt \
-  -bottom_routing_layer [block_layer signal_min] -top_routing_layer [block_layer signal_max] \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $flow(build)/route_drc.rpt -droute_end_iter 64 -verbose 1
 puts "route: detailed_route [expr {[clock seconds] - $start}] s"
 
 set violations [detailed_route_num_drvs]

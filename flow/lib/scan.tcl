@@ -41,6 +41,17 @@ proc serpentine {entries band} {
   return $ordered
 }
 
+proc sync_first_stage {inst} {
+  if {[info exists ::block(sync_first_stages)]} {
+    foreach pattern $::block(sync_first_stages) {
+      if {[string match $pattern [$inst getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc stitch_scan_chains {} {
   global block tech
   set db [ord::get_db]
@@ -90,6 +101,11 @@ proc stitch_scan_chains {} {
     foreach chain $chains {
       set members [lrange $ordered 0 [expr {$length - 1}]]
       set ordered [lrange $ordered $length end]
+      # A chain must not end on a synchronizer's first stage, whose output would then reach scan_out.
+      # Such a flop moves to the head of its chain.
+      for {set turn 0} {$turn < [llength $members] && [sync_first_stage [lindex $members end]]} {incr turn} {
+        set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
+      }
       set previous [$top findNet $block(scan_in)\[$chain\]]
       foreach inst $members {
         set input [$inst findITerm SI]

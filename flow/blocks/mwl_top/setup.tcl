@@ -41,6 +41,7 @@ set block(scan_enable) scan_en
 set block(test_enable) {scan_en test_mode}
 # The reset synchronizers keep their asynchronous reset and stay off the chains.
 set block(non_scan_flops) {u_core_reset.stage1* u_fabric_reset.stage1* core_rst_n$* fabric_rst_n$*}
+set block(sync_first_stages) {*.stage1$*}
 set block(scan_in) scan_in
 set block(scan_out) scan_out
 set block(scan_chains) {clk {64 65 66 67 68 69 70} hclk {71}}
