@@ -11,6 +11,7 @@ include model/model.mk
 include scripts/layout_checks.mk
 include scripts/sim_checks.mk
 include scripts/power_checks.mk
+include scripts/timing_checks.mk
 
 lock:
 	signoff lock

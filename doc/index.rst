@@ -15,3 +15,4 @@ Reference manual of the mesh-shading workgroup launcher.
    checks_simulation
    checks_layout
    checks_power
+   checks_timing
