@@ -86,9 +86,11 @@ module mwl_tracker (
   endgenerate
 
   // in-order release, counted at the rasterizer handshake
+  // The count takes the registered handshake, so that rr_ready drives no carry chain. The number of
+  // the next task adds back the handshake still in flight.
   wire handshake = rr_valid & rr_ready;
   wire [31:0] tasks_out_next = tasks_out + 32'd1;
-  wire [15:0] task_number = tasks_out[15:0] + {15'b0, rr_valid};
+  wire [15:0] task_number = tasks_out[15:0] + {15'b0, release_pulse} + {15'b0, rr_valid};
 
   // head entry
   reg [35:0] head_entry;
@@ -108,7 +110,7 @@ module mwl_tracker (
       release_pulse <= 1'b0;
     end else begin
       release_pulse <= handshake;
-      if (handshake)
+      if (release_pulse)
         tasks_out <= tasks_out_next;
       if (release_now) begin
         head <= head + 7'd1;
