@@ -11,12 +11,17 @@ fe9f415  mwl_partition  32     global placement       +53.1   0        not run  
 trial    mwl_top        64     repair (stopped)       -712    -54,852  not run  not run   not run  n/a     744.3 x 340.2 um
 trial    mwl_top        32     legalization (failed)  -25.4   -81.0    not run  not run   not run  27,327  656.2 x 340.2 um
 6f6d251  mwl_top        32     global placement       -10.0   -12.4    not run  not run   not run  27,322  656.2 x 340.2 um, 5,709 um2 cells, 75.0% with macros
+2aae33d  mwl_partition  32     clock tree             +79.4   0        +10 (FF)  not run   not run  28,663  149.5 x 135.0 um, 1,885 hold buffers
+2aae33d  mwl_partition  32     global route           +1.2    0        +9.6      0         not run  29,122  M2 derated 0.25, fourteen overflow passes
+2aae33d  mwl_partition  32     routed, extracted      -58.5   -109.7   not run   0         0        29,122  GDS written, detailed route 76 min
+trial    mwl_top        32     clock tree             -147.3  -992.7   +10       not run   not run  31,522  partition views from its global route
 =======  =============  =====  =====================  ======  =======  =======  ========  =======  ======  ====================================================
 
-Rows marked trial ran on scripts that were changed before they were committed, and are kept for their diagnosis.
+Rows marked trial ran on scripts that were changed before they were committed, and are kept for their diagnosis. The top's trial clock tree ran on partition views written from the partition's global route. Its worst path, ``rr_ready`` through a 32-bit carry chain into the release count (-147.3 ps), led to the RTL change of the tracker that counts the registered handshake.
 
 Records:
 
 - Sizing of TASKS (``tasks_sizing.rst``)
 - Partition placement run (``mwl_partition_place.rst``)
 - Top placement run (``mwl_top_place.rst``)
+- Partition clock tree and routing run (``mwl_partition_route.rst``)

@@ -2,11 +2,11 @@
 
 The launcher takes task records and their payload from the task shader, steers each task to one of eight launch partitions by free payload space, expands each task's mesh grid into 32-lane waves for the partition's shader array, and releases finished tasks to the rasterizer in API order. It is built on ASAP7 for 800 MHz at the SS corner (0.63 V, 100 C). The partition `mwl_partition` is hardened once and placed eight times, in two rows of four, and the top `mwl_top` holds the intake, steering, spine buses, root clock gates, sequence tracker and AHB-Lite registers on a spine between the rows.
 
-![partition after global placement](runs/mwl_partition_placed.png)
+![routed partition](runs/mwl_partition_final.png)
 
-The picture shows the placed partition: four 256x128 banks in two facing pairs, the 128x64 task-queue macro at the inner (south) edge, and the logic between them.
+The picture shows the routed partition: four 256x128 banks in two facing pairs, the 128x64 task-queue macro at the inner (south) edge, and the logic between them.
 
-**Status: not signed off.** Both levels are taken to global placement on the designed floorplan. Clock trees, routing, GDS and the sign-off run come next, and the rows of `signoff/pending` list what is open.
+**Status: not signed off.** The partition is routed with no violations and streamed to GDS, with setup 58.5 ps short at SS after extraction (runs/mwl_partition_route.rst). The top has been taken through its clock tree on trial views, and its routing, GDS and both levels' full sign-off runs are open. The rows of `signoff/pending` list what is open.
 
 ## Targets and results
 
@@ -14,7 +14,7 @@ Figures at SS come from placement with an estimated clock latency and no routing
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition setup | 1.25 ns at SS, 5% OCV | WNS +53.1 ps, TNS 0 after placement | commit fe9f415, runs/mwl_partition_place.rst |
+| partition setup | 1.25 ns at SS, 5% OCV | WNS -58.5 ps, TNS -109.7 ps routed and extracted (flow's own report) | runs/mwl_partition_route.rst |
 | top setup | 1.25 ns at SS, 5% OCV, WNS within 62 ps at placement | WNS -10.0 ps, TNS -12.4 ps after placement | commit 6f6d251, runs/mwl_top_place.rst |
 | partition size | about 24,000 cells, TASKS 32 to 64 | 23,425 cells synthesized at TASKS = 32, 24,297 placed | runs/tasks_sizing.rst |
 | partition outline | 53% starting utilization | 149.472 x 135.000 um, 52.9% at the floorplan | runs/mwl_partition_place.rst |
@@ -27,7 +27,7 @@ Figures at SS come from placement with an estimated clock latency and no routing
 | idle power | at most 15% of full load | not run yet | |
 | static IR drop | 1.0% partition, 2.0% top | not run yet | |
 | RC correlation | within 10% of OpenRCX | not run yet | |
-| stage WNS | place, CTS and global route within 50 ps of signed-off WNS | not run yet | |
+| stage WNS | place, CTS and global route within 50 ps of signed-off WNS | +73.2, +79.4, +1.2 ps against -58.5 ps routed: not met | runs/mwl_partition_route.rst |
 
 What is closed: the specification and its review table, the two Murphi models, the RTL and testbenches of both levels (every run passes, mutants in CI), both levels placed on the designed floorplan, and CI through the partition's placement and the early sign-off runs. What is open: scan flush, clock trees, routing, GDS, hand-off views beyond the first timing model, the full sign-off run and the project's own checks listed in `signoff/pending`. A paced task needs 16G waves for eight waves per cycle, one record cycle more than the 8(2G - 1) of the first plan (see the review table, R4).
 
@@ -39,7 +39,8 @@ The project needs these tools on the PATH: `signoff` (the sign-off command, whic
 |---|---|
 | `make ci` | the test command: lock, benches and mutants at both levels, the partition through global placement with its checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make place BLOCK=mwl_partition` | synthesis, floorplan, power grid, global placement and scan chains of one level |
-| `make views BLOCK=mwl_partition` | the partition's LEF and its Liberty at SS and FF, each in its own session |
+| `make finish views handoff BLOCK=mwl_partition` | clock tree, global and detailed routing, extraction, GDS, and the hand-off set (GDS, LEF, Liberty at SS, TT and FF each written in its own session, netlist, SPEF, SDC) |
+| `make signoff` | both levels from their sources to GDS, `signoff run` at each level and the project's own checks |
 | `make model` | the two Murphi models (outside CI, about five minutes) |
 
 `build/` holds every generated file. Stages are redone when the content of their inputs changes.
