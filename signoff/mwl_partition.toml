@@ -28,7 +28,12 @@ stage = "layout"
 reason = "the floorplan stage swaps every flop for its scan twin, moves the clock gates' SE from the tie-off of synthesis to the OR of scan_en and test_mode, and stitches eight chains whose outputs are ANDed with test_mode"
 
 [power]
-workload = "test=stream"
+workload = "test=stream,seed=1"
+
+[[allow]]
+what = "constant_output"
+names = ["wave_local_base[0]", "wave_local_base[1]", "wave_local_base[2]", "wave_local_base[3]", "wave_local_base[4]"]
+reason = "a wave's local base is 32 times its index in the workgroup, so its five low bits are always 0; the port keeps the full invocation index that the shader array reads"
 
 [[timing.port]]
 name = ["pw_*", "tq_*", "cfg_*", "rst_n"]

@@ -36,6 +36,11 @@ reason = "scan flops are swapped in and chains stitched by the flow after synthe
 [power]
 workload = "test=workload"
 
+[[allow]]
+what = "constant_output"
+names = ["wave0_local_base[0]", "wave0_local_base[1]", "wave0_local_base[2]", "wave0_local_base[3]", "wave0_local_base[4]", "wave1_local_base[0]", "wave1_local_base[1]", "wave1_local_base[2]", "wave1_local_base[3]", "wave1_local_base[4]", "wave2_local_base[0]", "wave2_local_base[1]", "wave2_local_base[2]", "wave2_local_base[3]", "wave2_local_base[4]", "wave3_local_base[0]", "wave3_local_base[1]", "wave3_local_base[2]", "wave3_local_base[3]", "wave3_local_base[4]", "wave4_local_base[0]", "wave4_local_base[1]", "wave4_local_base[2]", "wave4_local_base[3]", "wave4_local_base[4]", "wave5_local_base[0]", "wave5_local_base[1]", "wave5_local_base[2]", "wave5_local_base[3]", "wave5_local_base[4]", "wave6_local_base[0]", "wave6_local_base[1]", "wave6_local_base[2]", "wave6_local_base[3]", "wave6_local_base[4]", "wave7_local_base[0]", "wave7_local_base[1]", "wave7_local_base[2]", "wave7_local_base[3]", "wave7_local_base[4]"]
+reason = "a wave's local base is 32 times its index in the workgroup, so its five low bits are always 0; the port keeps the full invocation index that the shader array reads"
+
 [[rebuilt]]
 committed = "signoff/mwl_top.sources.toml"
 built = "build/mwl_top/mwl_top.sources.toml"
