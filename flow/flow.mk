@@ -50,7 +50,7 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE tech synth floorplan place cts groute route finish views handoff check-floorplan check-floorplan-bad flow-cases flow-ci
+.PHONY: FORCE tech synth floorplan place cts groute route eco finish views handoff check-floorplan check-floorplan-bad flow-cases flow-ci
 FORCE:
 
 # technology set-up
@@ -102,21 +102,33 @@ $(BLOCK_DIR)/routed.odb: $(STAMPS)/route.sha
 
 route: $(BLOCK_DIR)/routed.odb
 
+# repair of the routed block on its extracted parasitics
+$(eval $(call content_stamp,$(STAMPS)/eco.sha,$(BLOCK_DIR)/routed.odb flow/lib/eco.tcl flow/lib/clock.tcl $(COMMON_TCL) $(call block_files,clock) $(SDC_FILES) $(TECH_FILE)))
+$(BLOCK_DIR)/eco.odb: $(STAMPS)/eco.sha
+	$(call run_stage,eco,$(OPENROAD) flow/lib/eco.tcl)
+
+eco: $(BLOCK_DIR)/eco.odb
+
 # extraction, netlist, GDS
 FINAL := $(BLOCK_DIR)/final.odb $(BLOCK_DIR)/final.gds $(BLOCK_DIR)/final.v $(BLOCK_DIR)/final.spef
-$(eval $(call content_stamp,$(STAMPS)/finish.sha,$(BLOCK_DIR)/routed.odb flow/lib/finish.tcl flow/lib/stream.py flow/lib/report.tcl flow/lib/image.py $(COMMON_TCL) $(call block_files) $(SDC_FILES) $(TECH_FILE) $(BLOCK_INPUTS) $(FINISH_INPUTS)))
+$(eval $(call content_stamp,$(STAMPS)/finish.sha,$(BLOCK_DIR)/eco.odb flow/lib/finish.tcl flow/lib/stream.py flow/lib/report.tcl flow/lib/image.py $(COMMON_TCL) $(call block_files) $(SDC_FILES) $(TECH_FILE) $(BLOCK_INPUTS) $(FINISH_INPUTS)))
 $(FINAL) &: $(STAMPS)/finish.sha
 	$(call run_stage,finish,$(OPENROAD) flow/lib/finish.tcl)
 
 finish: $(FINAL)
 
 # abstract and timing views, one session each
+# VIEW_STAGE names the database they are written from: the final one by default, the placed one where
+# a quick model is enough, as for the top's synthesis in CI.
+VIEW_STAGE ?= final
+VIEW_DB := $(BLOCK_DIR)/$(VIEW_STAGE).odb
+VIEW_INPUTS := $(if $(filter final,$(VIEW_STAGE)),$(FINAL),$(VIEW_DB))
 VIEWS := $(BLOCK_DIR)/views/$(BLOCK).lef $(foreach corner,ss tt ff,$(BLOCK_DIR)/views/$(BLOCK)_$(corner).lib)
-$(eval $(call content_stamp,$(STAMPS)/views.sha,$(FINAL) flow/lib/views.tcl $(COMMON_TCL) $(call block_files) $(SDC_FILES) $(TECH_FILE)))
+$(eval $(call content_stamp,$(STAMPS)/views.sha,$(VIEW_INPUTS) flow/lib/views.tcl flow/lib/clock.tcl $(COMMON_TCL) $(call block_files,clock) $(SDC_FILES) $(TECH_FILE)))
 $(BLOCK_DIR)/views/$(BLOCK).lef: $(STAMPS)/views.sha
-	$(call run_stage,views_lef,VIEW=lef $(OPENROAD) flow/lib/views.tcl)
+	$(call run_stage,views_lef,VIEW=lef VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/lib/views.tcl)
 $(BLOCK_DIR)/views/$(BLOCK)_%.lib: $(STAMPS)/views.sha
-	$(call run_stage,views_$*,VIEW=$* $(OPENROAD) flow/lib/views.tcl)
+	$(call run_stage,views_$*,VIEW=$* VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/lib/views.tcl)
 
 views: $(VIEWS)
 

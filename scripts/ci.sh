@@ -15,7 +15,8 @@ sources() {
   step bench-top make bench-mwl_top SIGNOFF_CORES=8
 }
 
-# partition through global placement, then the top from its netlist
+# partition through global placement, then the top from its netlist, on partition views written from
+# the placed partition
 layout() {
   step place-partition make place BLOCK=mwl_partition THREADS=6
   step early-partition make early BLOCK=mwl_partition SIGNOFF_CORES=2
@@ -26,10 +27,10 @@ layout() {
   step slvt-check-fails make check-slvt-bad BLOCK=mwl_partition DB=build/mwl_partition/placed.odb
   step channels-partition make check-channels BLOCK=mwl_partition DB=build/mwl_partition/placed.odb
   step channels-check-fails make check-channels-bad BLOCK=mwl_partition DB=build/mwl_partition/placed.odb
-  step synth-top make synth BLOCK=mwl_top
-  step early-top make early BLOCK=mwl_top SIGNOFF_CORES=2
+  step synth-top make synth BLOCK=mwl_top VIEW_STAGE=placed
+  step early-top make early BLOCK=mwl_top VIEW_STAGE=placed SIGNOFF_CORES=2
   step reset-x-partition make check-reset-x BLOCK=mwl_partition
-  step reset-x-top make check-reset-x BLOCK=mwl_top
+  step reset-x-top make check-reset-x BLOCK=mwl_top VIEW_STAGE=placed
   step reset-x-check-fails make check-reset-x-bad BLOCK=mwl_partition
 }
 

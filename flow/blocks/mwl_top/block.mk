@@ -4,7 +4,7 @@ BLOCK_INPUTS += $(PARTITION_VIEWS)
 
 # The partition's own stamps decide whether its views must be rebuilt.
 $(PARTITION_VIEWS) &: FORCE
-	$(MAKE) views BLOCK=mwl_partition
+	$(MAKE) views BLOCK=mwl_partition VIEW_STAGE=$(VIEW_STAGE)
 
 # The GDS is read only when the top is streamed, so only the last stage depends on it.
 FINISH_INPUTS += $(BUILD)/mwl_partition/final.gds
