@@ -103,6 +103,8 @@ $(BLOCK_DIR)/routed.odb: $(STAMPS)/route.sha
 route: $(BLOCK_DIR)/routed.odb
 
 # repair of the routed block on its extracted parasitics
+# Not yet in the chain to the finish stage: its incremental detailed route stopped with a segmentation
+# fault after connectivity errors on the partition.
 $(eval $(call content_stamp,$(STAMPS)/eco.sha,$(BLOCK_DIR)/routed.odb flow/lib/eco.tcl flow/lib/clock.tcl $(COMMON_TCL) $(call block_files,clock) $(SDC_FILES) $(TECH_FILE)))
 $(BLOCK_DIR)/eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,eco,$(OPENROAD) flow/lib/eco.tcl)
@@ -111,7 +113,7 @@ eco: $(BLOCK_DIR)/eco.odb
 
 # extraction, netlist, GDS
 FINAL := $(BLOCK_DIR)/final.odb $(BLOCK_DIR)/final.gds $(BLOCK_DIR)/final.v $(BLOCK_DIR)/final.spef
-$(eval $(call content_stamp,$(STAMPS)/finish.sha,$(BLOCK_DIR)/eco.odb flow/lib/finish.tcl flow/lib/stream.py flow/lib/report.tcl flow/lib/image.py $(COMMON_TCL) $(call block_files) $(SDC_FILES) $(TECH_FILE) $(BLOCK_INPUTS) $(FINISH_INPUTS)))
+$(eval $(call content_stamp,$(STAMPS)/finish.sha,$(BLOCK_DIR)/routed.odb flow/lib/finish.tcl flow/lib/stream.py flow/lib/report.tcl flow/lib/image.py $(COMMON_TCL) $(call block_files) $(SDC_FILES) $(TECH_FILE) $(BLOCK_INPUTS) $(FINISH_INPUTS)))
 $(FINAL) &: $(STAMPS)/finish.sha
 	$(call run_stage,finish,$(OPENROAD) flow/lib/finish.tcl)
 

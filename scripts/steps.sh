@@ -25,5 +25,5 @@ summary() {
     echo "failed steps: $(grep -l fail "$STEP_DIR"/*.result | xargs -n1 basename | sed 's/\.result//' | tr '\n' ' ')"
   fi
   echo "$1: $passed passed, $failed failed"
-  [ "$failed" -eq 0 ]
+  [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
 }

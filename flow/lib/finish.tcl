@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
 
-load_block $flow(build)/eco.odb ss
+load_block $flow(build)/routed.odb ss
 
 # extraction
 # The kit has one set of extraction rules, so one SPEF serves every corner.
