@@ -10,7 +10,7 @@ module mwl_partition_tb;
   localparam int RESET_SETTLE = 2;
   localparam int ERROR_LIMIT = 20;
 
-  logic         clk;
+  logic         clk = 1'b0;
   logic         rst_n;
   logic         pw_valid;
   logic [511:0] pw_data;
@@ -90,14 +90,15 @@ module mwl_partition_tb;
 
   // cycle bookkeeping
   event tick;
-  int   cycle;
-  bit   in_reset;
-  int   reset_start;
-  int   reset_end;
-  int   reset_count;
-  int   errors_shown;
-  bit   held[4];
-  bit   busy_judged;
+  int   rising_edges = 0;
+  int   cycle = 0;
+  bit   in_reset = 0;
+  int   reset_start = 0;
+  int   reset_end = -100;
+  int   reset_count = 0;
+  int   errors_shown = 0;
+  bit   held[4] = '{default: 0};
+  bit   busy_judged = 0;
   bit   busy_seen;
   bit   outputs_seen;
 
@@ -124,7 +125,6 @@ module mwl_partition_tb;
   real period_ns;
 
   initial begin
-    clk = 1'b0;
     period_ns = 1.25;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk = ~clk;
@@ -316,9 +316,13 @@ module mwl_partition_tb;
       end
   endfunction
 
-  // every falling edge: judge what the last rising edge produced, then drive the next port cycle
-  always @(negedge clk) begin
-    cycle = cycle + 1;
+  always @(posedge clk)
+    rising_edges++;
+
+  // every falling edge after a rising one: judge what that edge produced, then drive the next port cycle
+  // cycles count rising edges, since a clk that starts unknown or at 1 can fall at time 0 with no edge before it
+  always @(negedge clk iff rising_edges > cycle) begin
+    cycle = rising_edges;
     take_inputs(cycle - 1);
     if (!in_reset && cycle - 1 > reset_end)
       note_held(cycle - 1);
@@ -893,15 +897,7 @@ module mwl_partition_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
-    cycle = 0;
-    in_reset = 0;
-    reset_start = 0;
-    reset_end = -100;
     reset_length = RESET_CYCLES;
-    held = '{default: 0};
-    busy_judged = 0;
-    reset_count = 0;
-    errors_shown = 0;
     hold_credits = 0;
     hold_completions = 0;
     last_beat_cycle = -100;

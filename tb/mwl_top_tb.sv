@@ -21,8 +21,8 @@ module mwl_top_tb;
   // clocks and resets
   logic clk = 0;
   logic hclk = 0;
-  logic rst_n = 0;
-  logic hresetn = 0;
+  logic rst_n = 1;
+  logic hresetn = 1;
 
   // task intake
   logic ti_task_valid = 0;
@@ -299,6 +299,15 @@ module mwl_top_tb;
     hresetn = 1;
     fabric_reset_length = 0;
     -> fabric_reset_end;
+  end
+
+  // both resets start high and fall before the first clock edge, because a reset that is low from time 0 has no
+  // falling edge and leaves the synchronizers at their random start until a clock edge
+  initial begin
+    @(start_clocks);
+    #(clk_period / 4.0);
+    rst_n = 0;
+    hresetn = 0;
   end
 
   // core clock domain
