@@ -3,7 +3,7 @@ import sys
 
 import pya
 
-definition, output, top_name, layer_map, lef_files, gds_files, allow_empty = sys.argv[1:8]
+definition, output, top_name, layer_map, lef_files, gds_files, allow_empty, wire_shapes = sys.argv[1:9]
 
 technology = pya.Technology()
 technology.load(layer_map)
@@ -30,6 +30,27 @@ for path in gds_files.split():
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top_name).copy_tree(top)
+
+# Every wire segment of the database is drawn again as a box, in microns from the flow's own listing.
+# KLayout reads a DEF wire as one path whose ends take the first and last point's extension, while
+# the database extends each segment on its own; where a wire turns back within its extension (a short
+# last segment with extension 0), the path leaves out the stub that the database has.
+gds_layer = {
+    name: (int(number), int(datatype))
+    for name, number, datatype in re.findall(r"'(\w+) : (\d+)/(\d+)'", open(layer_map).read())
+}
+result_top = result.cell(top_name)
+added = 0
+with open(wire_shapes) as listing:
+    for line in listing:
+        layer, *corners = line.split()
+        if layer not in gds_layer:
+            print(f"stream: wire layer {layer} has no GDS layer")
+            sys.exit(1)
+        x0, y0, x1, y1 = (float(value) for value in corners)
+        result_top.shapes(result.layer(*gds_layer[layer])).insert(pya.DBox(x0, y0, x1, y1))
+        added += 1
+print(f"stream: {added} wire segments of the database drawn")
 
 errors = 0
 allowed = re.compile(allow_empty)
