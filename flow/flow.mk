@@ -82,16 +82,18 @@ $(BLOCK_DIR)/placed.odb: $(STAMPS)/place.sha
 place: $(BLOCK_DIR)/placed.odb
 
 # clock tree, hold repair
-$(eval $(call content_stamp,$(STAMPS)/cts.sha,$(BLOCK_DIR)/placed.odb flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/scan.tcl flow/lib/report.tcl $(COMMON_TCL) $(call block_files,clock tree) $(SDC_FILES) $(TECH_FILE)))
+$(eval $(call content_stamp,$(STAMPS)/cts.sha,$(BLOCK_DIR)/placed.odb flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/scan.tcl flow/lib/report.tcl $(COMMON_TCL) $(call block_files,clock tree ports) $(SDC_FILES) $(TECH_FILE)))
 $(BLOCK_DIR)/cts.odb: $(STAMPS)/cts.sha
 	$(call run_stage,cts,$(OPENROAD) flow/lib/cts.tcl)
 
 cts: $(BLOCK_DIR)/cts.odb
 
 # global route, repair on routed estimates, fill
-$(eval $(call content_stamp,$(STAMPS)/groute.sha,$(BLOCK_DIR)/cts.odb flow/lib/groute.tcl flow/lib/clock.tcl flow/lib/report.tcl $(COMMON_TCL) $(call block_files,clock) $(SDC_FILES) $(TECH_FILE)))
+# A block's rules may name another script for this stage (GROUTE_SCRIPT).
+GROUTE_SCRIPT ?= flow/lib/groute.tcl
+$(eval $(call content_stamp,$(STAMPS)/groute.sha,$(BLOCK_DIR)/cts.odb $(GROUTE_SCRIPT) flow/lib/clock.tcl flow/lib/report.tcl $(COMMON_TCL) $(call block_files,clock) $(SDC_FILES) $(TECH_FILE)))
 $(BLOCK_DIR)/groute.odb: $(STAMPS)/groute.sha
-	$(call run_stage,groute,$(OPENROAD) flow/lib/groute.tcl)
+	$(call run_stage,groute,$(OPENROAD) $(GROUTE_SCRIPT))
 
 groute: $(BLOCK_DIR)/groute.odb
 
@@ -103,19 +105,19 @@ $(BLOCK_DIR)/routed.odb: $(STAMPS)/route.sha
 route: $(BLOCK_DIR)/routed.odb
 
 # repair of the routed block on its extracted parasitics
-# Not yet in the chain to the finish stage: its incremental detailed route stopped with a segmentation
-# fault after connectivity errors on the partition.
-$(eval $(call content_stamp,$(STAMPS)/eco.sha,$(BLOCK_DIR)/routed.odb flow/lib/eco.tcl flow/lib/clock.tcl $(COMMON_TCL) $(call block_files,clock) $(SDC_FILES) $(TECH_FILE)))
+# Extraction runs in a session of its own, since it rewrites the wires that it reads.
+$(eval $(call content_stamp,$(STAMPS)/eco.sha,$(BLOCK_DIR)/routed.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/parasitics.tcl flow/lib/clock.tcl $(COMMON_TCL) $(call block_files,clock) $(SDC_FILES) $(TECH_FILE)))
 $(BLOCK_DIR)/eco.odb: $(STAMPS)/eco.sha
+	$(call run_stage,eco_extract,EXTRACT_DB=$(BLOCK_DIR)/routed.odb EXTRACT_SPEF=$(BLOCK_DIR)/routed.spef $(OPENROAD) flow/lib/extract.tcl)
 	$(call run_stage,eco,$(OPENROAD) flow/lib/eco.tcl)
 
 eco: $(BLOCK_DIR)/eco.odb
 
-# extraction, netlist, GDS
+# netlist, DEF, GDS, then extraction
 FINAL := $(BLOCK_DIR)/final.odb $(BLOCK_DIR)/final.gds $(BLOCK_DIR)/final.v $(BLOCK_DIR)/final.spef
-$(eval $(call content_stamp,$(STAMPS)/finish.sha,$(BLOCK_DIR)/routed.odb flow/lib/finish.tcl flow/lib/stream.py flow/lib/report.tcl flow/lib/image.py $(COMMON_TCL) $(call block_files) $(SDC_FILES) $(TECH_FILE) $(BLOCK_INPUTS) $(FINISH_INPUTS)))
+$(eval $(call content_stamp,$(STAMPS)/finish.sha,$(BLOCK_DIR)/eco.odb flow/lib/finish.tcl flow/lib/parasitics.tcl flow/lib/stream.py flow/lib/report.tcl flow/lib/image.py $(COMMON_TCL) $(call block_files) $(SDC_FILES) $(TECH_FILE) $(BLOCK_INPUTS) $(FINISH_INPUTS)))
 $(FINAL) &: $(STAMPS)/finish.sha
-	$(call run_stage,finish,$(OPENROAD) flow/lib/finish.tcl)
+	$(call run_stage,finish,FINISH_DB=eco.odb $(OPENROAD) flow/lib/finish.tcl)
 
 finish: $(FINAL)
 

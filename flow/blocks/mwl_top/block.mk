@@ -17,3 +17,6 @@ $(BUILD)/mwl_top/mwl_top.sources.toml: $(BUILD)/mwl_top/floorplan.odb flow/block
 
 bumps: $(BUILD)/mwl_top/mwl_top.sources.toml
 	cp $< signoff/mwl_top.sources.toml
+
+# global route with a full second route after repair, since the incremental one stops here (GRT-0228)
+GROUTE_SCRIPT := flow/lib/groute_rerun.tcl

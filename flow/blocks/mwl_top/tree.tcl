@@ -8,6 +8,8 @@ set chip [ord::get_db_block]
 set units [$chip getDefUnits]
 set port_net [[$chip findBTerm $block(clock_port)] getNet]
 
+source $flow(blocks_dir)/ports.tcl
+
 set gates {}
 set boxes {}
 foreach inst [$chip getInsts] {
@@ -113,6 +115,57 @@ foreach pin [all_registers -clock_pins -clock [get_clocks $block(clock_port)]] {
     lappend register_pins $pin
   }
 }
+
+# leaf balance
+# With -no_insertion_delay the builder leaves the free-running leaves about 100 ps ahead of the
+# registers behind clock gates. Each leaf whose registers land more than 15 ps ahead of the median
+# register gets delay buffers ahead of its driver, about 25 ps each. The root delay below then moves
+# the whole register tree to the partitions' registers.
+proc leaf_arrivals {pins} {
+  set leaves [dict create]
+  foreach pin $pins {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
+  }
+  return $leaves
+}
+estimate_parasitics -placement
+set arrivals [lsort -real [lmap pin $register_pins {get_property $pin arrival_max_rise}]]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set leaf_delays 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set added 0
+  dict for {name arrivals} [leaf_arrivals $register_pins] {
+    set short [expr {$median - 15 - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$short <= 0} {
+      continue
+    }
+    set driver [[[$chip findNet $name] getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {$master in $tech(clock_buffers)} {
+      set input [$driver findITerm A]
+    } elseif {$master eq $tech(clock_gate)} {
+      set input [$driver findITerm CLK]
+    } else {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    for {set count [expr {max(1, int($short / 25))}]} {$count > 0} {incr count -1} {
+      set net [$input getNet]
+      $input disconnect
+      set delayed [trunk_buffer clk_leaf_delay$leaf_delays [lindex $tech(clock_buffers) 0] \
+        [expr {double($x) / $units}] [expr {double($y) / $units}] $net]
+      $input connect $delayed
+      incr leaf_delays
+      incr added
+    }
+  }
+  puts "cts: leaf balance pass $pass, $added delay buffers"
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts [format "cts: %d leaf delay buffers for a median register at %.1f ps" $leaf_delays $median]
 
 set root NULL
 foreach iterm [$port_net getITerms] {
