@@ -3,6 +3,18 @@ source flow/lib/parasitics.tcl
 
 load_block $flow(build)/$::env(FINISH_DB) ss
 
+# SPEF-safe names
+# An instance named after a bus port, with text after the subscript (scan_out[7]_eco_buffer), loses
+# its pins in OpenSTA's SPEF reader, so their nets read as unannotated. Such brackets become underscores.
+# Register names, whose subscripts end the name or meet a "$", "." or another subscript, read correctly.
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[regexp {\[[0-9]+\][^][$.]} $name]} {
+    $inst rename [string map {[ _ ] _} $name]
+    puts "finish: instance $name renamed"
+  }
+}
+
 # hand-off files, all written ahead of extraction, which drops the router's patches
 write_db $flow(build)/final.odb
 write_verilog $flow(build)/final.v
