@@ -98,9 +98,12 @@ $(BLOCK_DIR)/groute.odb: $(STAMPS)/groute.sha
 groute: $(BLOCK_DIR)/groute.odb
 
 # detailed route
-$(eval $(call content_stamp,$(STAMPS)/route.sha,$(BLOCK_DIR)/groute.odb flow/lib/route.tcl $(COMMON_TCL) $(call block_files) $(TECH_FILE)))
+# A block's rules may name another script for this stage (ROUTE_SCRIPT), with its settings in the
+# block's route.tcl.
+ROUTE_SCRIPT ?= flow/lib/route.tcl
+$(eval $(call content_stamp,$(STAMPS)/route.sha,$(BLOCK_DIR)/groute.odb $(ROUTE_SCRIPT) $(COMMON_TCL) $(call block_files,route) $(TECH_FILE)))
 $(BLOCK_DIR)/routed.odb: $(STAMPS)/route.sha
-	$(call run_stage,route,$(OPENROAD) flow/lib/route.tcl)
+	$(call run_stage,route,$(OPENROAD) $(ROUTE_SCRIPT))
 
 route: $(BLOCK_DIR)/routed.odb
 
@@ -114,10 +117,12 @@ $(BLOCK_DIR)/eco.odb: $(STAMPS)/eco.sha
 eco: $(BLOCK_DIR)/eco.odb
 
 # netlist, DEF, GDS, then extraction
+# A block's rules may start it from the routed database (FINISH_STAGE = routed) and leave out the ECO.
+FINISH_STAGE ?= eco
 FINAL := $(BLOCK_DIR)/final.odb $(BLOCK_DIR)/final.gds $(BLOCK_DIR)/final.v $(BLOCK_DIR)/final.spef
-$(eval $(call content_stamp,$(STAMPS)/finish.sha,$(BLOCK_DIR)/eco.odb flow/lib/finish.tcl flow/lib/parasitics.tcl flow/lib/stream.py flow/lib/report.tcl flow/lib/image.py $(COMMON_TCL) $(call block_files) $(SDC_FILES) $(TECH_FILE) $(BLOCK_INPUTS) $(FINISH_INPUTS)))
+$(eval $(call content_stamp,$(STAMPS)/finish.sha,$(BLOCK_DIR)/$(FINISH_STAGE).odb flow/lib/finish.tcl flow/lib/parasitics.tcl flow/lib/stream.py flow/lib/report.tcl flow/lib/image.py $(COMMON_TCL) $(call block_files) $(SDC_FILES) $(TECH_FILE) $(BLOCK_INPUTS) $(FINISH_INPUTS)))
 $(FINAL) &: $(STAMPS)/finish.sha
-	$(call run_stage,finish,FINISH_DB=eco.odb $(OPENROAD) flow/lib/finish.tcl)
+	$(call run_stage,finish,FINISH_DB=$(FINISH_STAGE).odb $(OPENROAD) flow/lib/finish.tcl)
 
 finish: $(FINAL)
 

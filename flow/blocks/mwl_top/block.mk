@@ -20,3 +20,7 @@ bumps: $(BUILD)/mwl_top/mwl_top.sources.toml
 
 # global route with a full second route after repair, since the incremental one stops here (GRT-0228)
 GROUTE_SCRIPT := flow/lib/groute_rerun.tcl
+
+# detailed route with a cap on iterations (flow/blocks/mwl_top/route.tcl), and no ECO round yet
+ROUTE_SCRIPT := flow/lib/route_capped.tcl
+FINISH_STAGE := routed
