@@ -15,9 +15,13 @@ trial    mwl_top        32     legalization (failed)  -25.4   -81.0    not run  
 2aae33d  mwl_partition  32     global route           +1.2    0        +9.6      0         not run  29,122  M2 derated 0.25, fourteen overflow passes
 2aae33d  mwl_partition  32     routed, extracted      -58.5   -109.7   not run   0         0        29,122  GDS written, detailed route 76 min
 trial    mwl_top        32     clock tree             -147.3  -992.7   +10       not run   not run  31,522  partition views from its global route
+1a7bde1  mwl_partition  32     ECO, signed off        +1.9    0        +6.3 (FF)  0         0        29,406  sign-off FAIL: clocks, electrical (26 passed)
+trial    mwl_top        32     clock tree             +2.3    0        +10       not run   not run  33,641  leaf balance, pre-ECO partition views
+trial    mwl_top        32     global route           -88.4   -170.8   +10       0         not run  34,634  incremental router replaced by a second route
+8a9d163  mwl_top        32     clock tree             +2.9    0        +10       not run   not run  33,699  334 leaf delay buffers, 64 completion port buffers
 =======  =============  =====  =====================  ======  =======  =======  ========  =======  ======  ====================================================
 
-Rows marked trial ran on scripts that were changed before they were committed, and are kept for their diagnosis. The top's trial clock tree ran on partition views written from the partition's global route. Its worst path, ``rr_ready`` through a 32-bit carry chain into the release count (-147.3 ps), led to the RTL change of the tracker that counts the registered handshake.
+Rows marked trial ran on scripts that were changed before they were committed, and are kept for their diagnosis. The top's trial global route of this pass ran on the partition's views from before its ECO round, without the completion port buffers; its worst path, ``cpl2_valid`` into partition 2 (-88.4 ps), hung the partition pin on a chain down to the spine and back, which the port buffers in the edge strip now avoid. Its trial detailed route stalled at about 180 violations on M5 and M6 from the fifth iteration and was stopped. The top's trial clock tree ran on partition views written from the partition's global route. Its worst path, ``rr_ready`` through a 32-bit carry chain into the release count (-147.3 ps), led to the RTL change of the tracker that counts the registered handshake.
 
 Records:
 
@@ -25,3 +29,5 @@ Records:
 - Partition placement run (``mwl_partition_place.rst``)
 - Top placement run (``mwl_top_place.rst``)
 - Partition clock tree and routing run (``mwl_partition_route.rst``)
+- Partition ECO and sign-off run (``mwl_partition_eco.rst``)
+- RC correlation of the routed partition (``rc_correlation.rst``, written by ``make check-rc``)

@@ -6,15 +6,15 @@ The launcher takes task records and their payload from the task shader, steers e
 
 The picture shows the routed partition: four 256x128 banks in two facing pairs, the 128x64 task-queue macro at the inner (south) edge, and the logic between them.
 
-**Status: not signed off.** The partition is routed with no violations and streamed to GDS, with setup 58.5 ps short at SS after extraction (runs/mwl_partition_route.rst). The top has been taken through its clock tree on trial views, and its routing, GDS and both levels' full sign-off runs are open. The rows of `signoff/pending` list what is open.
+**Status: not signed off.** The partition is routed, repaired by an ECO round and streamed to GDS. Its full sign-off run passes 26 checks, with setup +1.9 ps at SS and hold +6.3 ps at FF, and fails two: one clock pin at 60.3 ps against 60 ps at TT, and 19 signal pins over the slew limit at SS (runs/mwl_partition_eco.rst). The top is being taken from its clock tree to GDS with these partition views, and has no full sign-off run yet. The rows of `signoff/pending` list what is open.
 
 ## Targets and results
 
-Figures at SS come from placement with an estimated clock latency and no routing, so they are estimates. They rest on the SRAMs' typical-only Liberty.
+Figures at SS rest on the SRAMs' typical-only Liberty. Those of the top come from placement with an estimated clock latency and no routing, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition setup | 1.25 ns at SS, 5% OCV | WNS -58.5 ps, TNS -109.7 ps routed and extracted (flow's own report) | runs/mwl_partition_route.rst |
+| partition setup | 1.25 ns at SS, 5% OCV | WNS +1.9 ps after the ECO round, signoff's figure | `signoff run signoff/mwl_partition.toml`, runs/mwl_partition_eco.rst |
 | top setup | 1.25 ns at SS, 5% OCV, WNS within 62 ps at placement | WNS -10.0 ps, TNS -12.4 ps after placement | commit 6f6d251, runs/mwl_top_place.rst |
 | partition size | about 24,000 cells, TASKS 32 to 64 | 23,425 cells synthesized at TASKS = 32, 24,297 placed | runs/tasks_sizing.rst |
 | partition outline | 53% starting utilization | 149.472 x 135.000 um, 52.9% at the floorplan | runs/mwl_partition_place.rst |
@@ -23,13 +23,13 @@ Figures at SS come from placement with an estimated clock latency and no routing
 | throughput | at least 7,990 waves per 1,000 cycles | 8,000 (`bench_waves_per_kcycle`) | `signoff run signoff/mwl_top.toml --only lock,design,bench,mutants`, commit 0bfe170 |
 | mutants | 85% of 30 and 70% of 20 | partition passes; top 28 of 30 and 18 of 20 | same runs, and every CI run |
 | SLVT share | at most 25% of cells | 7.1% partition, 3.9% top, after placement | runs/index.rst |
-| setup and hold in every mode at SS and FF | met after routing | not run yet | |
-| idle power | at most 15% of full load | not run yet | |
-| static IR drop | 1.0% partition, 2.0% top | not run yet | |
-| RC correlation | within 10% of OpenRCX | not run yet | |
-| stage WNS | place, CTS and global route within 50 ps of signed-off WNS | +73.2, +79.4, +1.2 ps against -58.5 ps routed: not met | runs/mwl_partition_route.rst |
+| setup and hold in every mode at SS and FF | met after routing | partition met (setup +1.9 ps SS, hold +6.3 ps FF, both modes); top not run | runs/mwl_partition_eco.rst |
+| idle power | at most 15% of full load | 0.048 on placed netlists (estimate); not run on signed-off netlists | runs/index.rst |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.54% VDD, 0.44% VSS; top not run | runs/mwl_partition_eco.rst |
+| RC correlation | within 10% of OpenRCX | not met: M2 R +55.6%, M3 R +16.1%, M4 R +12.6%, M3, M5, M6 C -11 to -14% | runs/rc_correlation.rst |
+| stage WNS | place, CTS and global route within 50 ps of signed-off WNS | +73.2, +79.4, +1.2 ps against +1.9 ps signed off: not met at place and CTS | `make check-stage-wns` |
 
-What is closed: the specification and its review table, the two Murphi models, the RTL and testbenches of both levels (every run passes, mutants in CI), both levels placed on the designed floorplan, and CI through the partition's placement and the early sign-off runs. What is open: scan flush, clock trees, routing, GDS, hand-off views beyond the first timing model, the full sign-off run and the project's own checks listed in `signoff/pending`. A paced task needs 16G waves for eight waves per cycle, one record cycle more than the 8(2G - 1) of the first plan (see the review table, R4).
+What is closed: the specification and its review table, the two Murphi models, the RTL and testbenches of both levels (every run passes, mutants and coverage in CI), the partition to GDS with every sign-off check but two, and CI through the partition's placement and the early sign-off runs. What is open: the top's routing, GDS and full sign-off run, the partition's two misses, and the project's own checks that need the routed top, all listed in `signoff/pending`. A paced task needs 16G waves for eight waves per cycle, one record cycle more than the 8(2G - 1) of the first plan (see the review table, R4).
 
 ## Building
 
@@ -39,7 +39,7 @@ The project needs these tools on the PATH: `signoff` (the sign-off command, whic
 |---|---|
 | `make ci` | the test command: lock, benches and mutants at both levels, the partition through global placement with its checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make place BLOCK=mwl_partition` | synthesis, floorplan, power grid, global placement and scan chains of one level |
-| `make finish views handoff BLOCK=mwl_partition` | clock tree, global and detailed routing, extraction, GDS, and the hand-off set (GDS, LEF, Liberty at SS, TT and FF each written in its own session, netlist, SPEF, SDC) |
+| `make finish views handoff BLOCK=mwl_partition` | clock tree, global and detailed routing, an ECO round on the extracted parasitics, GDS, and the hand-off set (GDS, LEF, Liberty at SS, TT and FF each written in its own session, netlist, SPEF, SDC) |
 | `make signoff` | both levels from their sources to GDS, `signoff run` at each level and the project's own checks |
 | `make model` | the two Murphi models (outside CI, about five minutes) |
 
