@@ -6,7 +6,7 @@ The launcher takes task records and their payload from the task shader, steers e
 
 The picture shows the routed partition: four 256x128 banks in two facing pairs, the 128x64 task-queue macro at the inner (south) edge, and the logic between them.
 
-**Status: not signed off.** The partition is routed, repaired by an ECO round and streamed to GDS. Its full sign-off run passes 26 checks, with setup +1.9 ps at SS and hold +6.3 ps at FF, and fails two: one clock pin at 60.3 ps against 60 ps at TT, and 19 signal pins over the slew limit at SS (runs/mwl_partition_eco.rst). The top is being taken from its clock tree to GDS with these partition views, and has no full sign-off run yet. The rows of `signoff/pending` list what is open.
+**Status: not signed off.** The partition is routed, repaired by an ECO round and streamed to GDS. Its full sign-off run passes 26 checks, with setup +1.9 ps at SS and hold +6.3 ps at FF, and fails two: one clock pin at 60.3 ps against 60 ps at TT, and 19 signal pins over the slew limit at SS (runs/mwl_partition_eco.rst). The top, built with these partition views, meets setup after its clock tree (+2.9 ps) and is 8.7 ps short in setup and 22.6 ps in hold after global routing (runs/index.rst). Its detailed route was running at this record, so it has no GDS and no sign-off run yet. The rows of `signoff/pending` list what is open.
 
 ## Targets and results
 
