@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -8,8 +9,9 @@ definition, output, top_name, layer_map, lef_files, gds_files, allow_empty, wire
 technology = pya.Technology()
 technology.load(layer_map)
 options = technology.load_layout_options
-# The technology's LEF paths count from the DEF's folder, so every LEF is given by its full path.
-options.lefdef_config.lef_files = lef_files.split()
+# The technology's LEF paths count from the DEF's folder, so every LEF is given by its full path. A LEF
+# that is not found leaves a hard block without its size, and a mirrored copy one block height too low.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files.split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
