@@ -3,24 +3,25 @@ Runs
 
 One row per flow run that decided something. Slack is at the SS corner (0.63 V, 100 C) in func mode, with 5% OCV derates on cells and nets, 10% on the SRAMs and 40 ps of setup uncertainty. Before the clock tree the registers are timed at an estimated 200 ps latency, the SRAM clock pins 40 ps earlier. Hold, overflow and DRC are not reached before routing and are marked "not run". The top is timed at an estimated 400 ps at its own registers and 200 ps at the partitions' clock pins.
 
-=======  =============  =====  =====================  ======  =======  ==========  ========  =======  ======  ====================================================
-commit   level          TASKS  stage reached          WNS ps  TNS ps   hold        overflow  DRC      cells   area
-=======  =============  =====  =====================  ======  =======  ==========  ========  =======  ======  ====================================================
-c9e341c  mwl_partition  64     global placement       +23.8   0        not run     not run   not run  32,011  171.5 x 135.0 um, 6,303 um2 cells, 54.3%
-fe9f415  mwl_partition  32     global placement       +53.1   0        not run     not run   not run  24,297  149.5 x 135.0 um, 4,665 um2 cells, 54.0%
-trial    mwl_top        64     repair (stopped)       -712    -54,852  not run     not run   not run  n/a     744.3 x 340.2 um
-trial    mwl_top        32     legalization (failed)  -25.4   -81.0    not run     not run   not run  27,327  656.2 x 340.2 um
-6f6d251  mwl_top        32     global placement       -10.0   -12.4    not run     not run   not run  27,322  656.2 x 340.2 um, 5,709 um2 cells, 75.0% with macros
-2aae33d  mwl_partition  32     clock tree             +79.4   0        +10 (FF)    not run   not run  28,663  149.5 x 135.0 um, 1,885 hold buffers
-2aae33d  mwl_partition  32     global route           +1.2    0        +9.6        0         not run  29,122  M2 derated 0.25, fourteen overflow passes
-2aae33d  mwl_partition  32     routed, extracted      -58.5   -109.7   not run     0         0        29,122  GDS written, detailed route 76 min
-trial    mwl_top        32     clock tree             -147.3  -992.7   +10         not run   not run  31,522  partition views from its global route
-1a7bde1  mwl_partition  32     ECO, sign-off run      +1.9    0        +6.3 (FF)   0         0        29,406  sign-off FAIL: clocks, electrical (26 passed)
-trial    mwl_top        32     clock tree             +2.3    0        +10         not run   not run  33,641  leaf balance, pre-ECO partition views
-trial    mwl_top        32     global route           -88.4   -170.8   +10         0         not run  34,634  incremental router replaced by a second route
-8a9d163  mwl_top        32     clock tree             +2.9    0        +10         not run   not run  33,699  334 leaf delay buffers, 64 completion port buffers
-8a9d163  mwl_top        32     global route           -8.7    -8.7     -22.6 (SS)  0         not run  34,819  second full route after repair, 2,019 s stage
-=======  =============  =====  =====================  ======  =======  ==========  ========  =======  ======  ====================================================
+=======  =============  =====  =====================  ======  =======  =============  ========  =======  ======  ====================================================
+commit   level          TASKS  stage reached          WNS ps  TNS ps   hold           overflow  DRC      cells   area
+=======  =============  =====  =====================  ======  =======  =============  ========  =======  ======  ====================================================
+c9e341c  mwl_partition  64     global placement       +23.8   0        not run        not run   not run  32,011  171.5 x 135.0 um, 6,303 um2 cells, 54.3%
+fe9f415  mwl_partition  32     global placement       +53.1   0        not run        not run   not run  24,297  149.5 x 135.0 um, 4,665 um2 cells, 54.0%
+trial    mwl_top        64     repair (stopped)       -712    -54,852  not run        not run   not run  n/a     744.3 x 340.2 um
+trial    mwl_top        32     legalization (failed)  -25.4   -81.0    not run        not run   not run  27,327  656.2 x 340.2 um
+6f6d251  mwl_top        32     global placement       -10.0   -12.4    not run        not run   not run  27,322  656.2 x 340.2 um, 5,709 um2 cells, 75.0% with macros
+2aae33d  mwl_partition  32     clock tree             +79.4   0        +10 (FF)       not run   not run  28,663  149.5 x 135.0 um, 1,885 hold buffers
+2aae33d  mwl_partition  32     global route           +1.2    0        +9.6           0         not run  29,122  M2 derated 0.25, fourteen overflow passes
+2aae33d  mwl_partition  32     routed, extracted      -58.5   -109.7   not run        0         0        29,122  GDS written, detailed route 76 min
+trial    mwl_top        32     clock tree             -147.3  -992.7   +10            not run   not run  31,522  partition views from its global route
+1a7bde1  mwl_partition  32     ECO, sign-off run      +1.9    0        +6.3 (FF)      0         0        29,406  sign-off FAIL: clocks, electrical (26 passed)
+trial    mwl_top        32     clock tree             +2.3    0        +10            not run   not run  33,641  leaf balance, pre-ECO partition views
+trial    mwl_top        32     global route           -88.4   -170.8   +10            0         not run  34,634  incremental router replaced by a second route
+8a9d163  mwl_top        32     clock tree             +2.9    0        +10            not run   not run  33,699  334 leaf delay buffers, 64 completion port buffers
+8a9d163  mwl_top        32     global route           -8.7    -8.7     -22.6 (SS)     0         not run  34,819  second full route after repair, 2,019 s stage
+be973cf  mwl_top        32     routed, sign-off run   +5.7    0        -74.7 (shift)  0         186      34,819  sign-off FAIL, 17 passed, 13 failed
+=======  =============  =====  =====================  ======  =======  =============  ========  =======  ======  ====================================================
 
 Rows marked trial ran on scripts that were changed before they were committed, and are kept for their diagnosis. The top's trial global route of this pass ran on the partition's views from before its ECO round, without the completion port buffers; its worst path, ``cpl2_valid`` into partition 2 (-88.4 ps), hung the partition pin on a chain down to the spine and back, which the port buffers in the edge strip now avoid. Its trial detailed route stalled at about 180 violations on M5 and M6 from the fifth iteration and was stopped. The top's trial clock tree ran on partition views written from the partition's global route. Its worst path, ``rr_ready`` through a 32-bit carry chain into the release count (-147.3 ps), led to the RTL change of the tracker that counts the registered handshake.
 
@@ -32,3 +33,4 @@ Records:
 - Partition clock tree and routing run (``mwl_partition_route.rst``)
 - Partition ECO and sign-off run (``mwl_partition_eco.rst``)
 - RC correlation of the routed partition (``rc_correlation.rst``, written by ``make check-rc``)
+- Top routing and first sign-off run (``mwl_top_route.rst``)

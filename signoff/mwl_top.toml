@@ -34,12 +34,22 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 [[allow]]
-what = "constant_output"
-names = ["wave0_local_base[0]", "wave0_local_base[1]", "wave0_local_base[2]", "wave0_local_base[3]", "wave0_local_base[4]", "wave1_local_base[0]", "wave1_local_base[1]", "wave1_local_base[2]", "wave1_local_base[3]", "wave1_local_base[4]", "wave2_local_base[0]", "wave2_local_base[1]", "wave2_local_base[2]", "wave2_local_base[3]", "wave2_local_base[4]", "wave3_local_base[0]", "wave3_local_base[1]", "wave3_local_base[2]", "wave3_local_base[3]", "wave3_local_base[4]", "wave4_local_base[0]", "wave4_local_base[1]", "wave4_local_base[2]", "wave4_local_base[3]", "wave4_local_base[4]", "wave5_local_base[0]", "wave5_local_base[1]", "wave5_local_base[2]", "wave5_local_base[3]", "wave5_local_base[4]", "wave6_local_base[0]", "wave6_local_base[1]", "wave6_local_base[2]", "wave6_local_base[3]", "wave6_local_base[4]", "wave7_local_base[0]", "wave7_local_base[1]", "wave7_local_base[2]", "wave7_local_base[3]", "wave7_local_base[4]"]
-reason = "a wave's local base is 32 times its index in the workgroup, so its five low bits are always 0; the port keeps the full invocation index that the shader array reads"
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
+reason = "bursts are taken as single transfers and protection is not checked, as the interface's AHB-Lite section states"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer is taken on htrans[1] alone: NONSEQ and SEQ are handled alike, IDLE and BUSY both have bit 1 clear"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register has a bit above 23"
 
 [[rebuilt]]
 committed = "signoff/mwl_top.sources.toml"

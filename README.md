@@ -6,7 +6,7 @@ The launcher takes task records and their payload from the task shader, steers e
 
 The picture shows the routed partition: four 256x128 banks in two facing pairs, the 128x64 task-queue macro at the inner (south) edge, and the logic between them.
 
-**Status: not signed off.** The partition is routed, repaired by an ECO round and streamed to GDS. Its full sign-off run passes 26 checks, with setup +1.9 ps at SS and hold +6.3 ps at FF, and fails two: one clock pin at 60.3 ps against 60 ps at TT, and 19 signal pins over the slew limit at SS (runs/mwl_partition_eco.rst). The top, built with these partition views, meets setup after its clock tree (+2.9 ps) and is 8.7 ps short in setup and 22.6 ps in hold after global routing (runs/index.rst). Its detailed route was running at this record, so it has no GDS and no sign-off run yet. The rows of `signoff/pending` list what is open.
+**Status: not signed off.** The partition is routed, repaired by an ECO round and streamed to GDS. Its full sign-off run passes 26 checks, with setup +1.9 ps at SS and hold +6.3 ps at FF, and fails two: one clock pin at 60.3 ps against 60 ps at TT, and 19 signal pins over the slew limit at SS (runs/mwl_partition_eco.rst). The top, built with these partition views, is routed with 186 router violations at the die edges and streamed to GDS, with setup +5.7 ps at SS in the flow's own report. Its first full sign-off run passes 17 checks and fails 13, among them setup (-35.4 ps), hold in shift mode, port clock skew and the edge violations (runs/mwl_top_route.rst). The rows of `signoff/pending` list what is open.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ Figures at SS rest on the SRAMs' typical-only Liberty. Those of the top come fro
 | RC correlation | within 10% of OpenRCX | not met: M2 R +55.6%, M3 R +16.1%, M4 R +12.6%, M3, M5, M6 C -11 to -14% | runs/rc_correlation.rst |
 | stage WNS | place, CTS and global route within 50 ps of signed-off WNS | +73.2, +79.4, +1.2 ps against +1.9 ps signed off: not met at place and CTS | `make check-stage-wns` |
 
-What is closed: the specification and its review table, the two Murphi models, the RTL and testbenches of both levels (every run passes, mutants and coverage in CI), the partition to GDS with every sign-off check but two, and CI through the partition's placement and the early sign-off runs. What is open: the top's routing, GDS and full sign-off run, the partition's two misses, and the project's own checks that need the routed top, all listed in `signoff/pending`. A paced task needs 16G waves for eight waves per cycle, one record cycle more than the 8(2G - 1) of the first plan (see the review table, R4).
+What is closed: the specification and its review table, the two Murphi models, the RTL and testbenches of both levels (every run passes, mutants and coverage in CI), the partition to GDS with every sign-off check but two, and CI through the partition's placement and the early sign-off runs. What is open: the top's sign-off misses, the partition's two, and the project's own checks that need the signed-off top, all listed in `signoff/pending`. A paced task needs 16G waves for eight waves per cycle, one record cycle more than the 8(2G - 1) of the first plan (see the review table, R4).
 
 ## Building
 
