@@ -49,4 +49,4 @@ Not run in this record: flat timing, the power ratio on signed-off netlists, and
 Re-check on the fixed GDS
 -------------------------
 
-After the stream fix the top was streamed again (``make finish BLOCK=mwl_top THREADS=8``, commit ``8ece7ac``), which left its database, netlist and SPEF as they were, and ``signoff run signoff/mwl_top.toml -j 14 --only lvs,structure,power,ir,rebuilt --out build/signoff/mwl_top.recheck`` judged it with the corrected configuration. Structure, power and rebuilt now pass. LVS matches the GDS to the database cell by cell and fails only on two shorts at the west pins (``scan_in[55]`` to ``[57]`` with VSS, ``scan_in[58]`` to ``[60]`` with VDD), from the pins placed over the supply straps. Power is 7.20 mW at TT on ``test=workload,seed=1`` (the top's own cells, the partitions taken from their views), and the static drop 0.25% on VDD and 0.28% on VSS against 2%. DRC was not run again on the new GDS.
+After the stream fix the top was streamed again (``make finish BLOCK=mwl_top THREADS=8``, commit ``8ece7ac``), which left its database, netlist and SPEF as they were, and ``signoff run signoff/mwl_top.toml -j 14 --only lvs,structure,power,ir,rebuilt --out build/signoff/mwl_top.recheck`` judged it with the corrected configuration. Structure, power and rebuilt now pass. LVS matches the GDS to the database cell by cell and fails only on two shorts at the west pins (``scan_in[55]`` to ``[57]`` with VSS, ``scan_in[58]`` to ``[60]`` with VDD), from the pins placed over the supply straps. Power is 7.20 mW at TT on ``test=workload,seed=1``, which leaves out the partitions' own power (37.84 mW for one partition in its own run on another workload), and the static drop 0.25% on VDD and 0.28% on VSS against 2%. DRC was not run again on the new GDS.
