@@ -56,6 +56,12 @@ committed = "signoff/mwl_top.sources.toml"
 built = "build/mwl_top/mwl_top.sources.toml"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.held"]
+reason = "the AHB address-phase flag samples hresetn on hclk, so that an address phase at the first two edges after the fabric reset is held rather than lost (the specification's release timing); AMBA AHB releases HRESETn synchronously to HCLK, and with the flag clear and no address phase its next state is 0 whatever hresetn reads. The bench's fabric_reset run writes CTRL at each of the first four edges after a release and fails on an ERROR response to any of them. Not a synchronizer: taken on this reason, and shown by sign-off as not verified"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 reason = "asynchronous resets, asserted at mwl_reset_sync and released through its two flops"

@@ -16,11 +16,56 @@ puts "groute: global_route [expr {[clock seconds] - $start}] s"
 # The repair runs on the first route's estimates instead, and the block is routed again after it.
 set start [clock seconds]
 estimate_parasitics -global_routing
+
+# scan ports
+# The chains are joined to their ports after the ports are buffered, and the mission-mode constraints
+# hold every scan port constant, so that repair would pass them by: one scan_in pin drove a chain head
+# 620 um away, with 2.4 ns of slew. Each scan port that meets anything but one buffer gets a buffer of
+# its own, and the scan ports are timed for hold as in shift mode while the block is repaired.
+set chip [ord::get_db_block]
+set scan_ports {}
+foreach bterm [$chip getBTerms] {
+  if {![string match $block(scan_in)* [$bterm getName]] && ![string match $block(scan_out)* [$bterm getName]]} {
+    continue
+  }
+  lappend scan_ports [$bterm getName]
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $tech(hold_buffer) -net [$net getName] -buffer_name [$bterm getName]_port_buffer
+}
+detailed_placement
+estimate_parasitics -global_routing
+set scan_in_ports [get_ports $block(scan_in)*]
+set scan_out_ports [get_ports $block(scan_out)*]
+unset_case_analysis $scan_in_ports
+unset_case_analysis $scan_out_ports
+# Chains that the block does not list pass through hard blocks on the main clock.
+set chain_clock [dict create]
+for {set chain 0} {$chain < [llength $scan_ports] / 2} {incr chain} {
+  dict set chain_clock $chain $block(clock_port)
+}
+dict for {clock chains} $block(scan_chains) {
+  foreach chain $chains {
+    dict set chain_clock $chain $clock
+  }
+}
+dict for {chain clock} $chain_clock {
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $block(scan_in)\[$chain\]]
+  set_output_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $block(scan_out)\[$chain\]]
+}
 repair_design
-repair_timing -setup -setup_margin $margin(route) -skip_last_gasp -skip_gate_cloning
+# The top has no ECO round on its extracted parasitics, and its first sign-off run read setup 41 ps
+# below the flow's own report on the same routed layout, so setup is repaired here with that much more
+# margin.
+repair_timing -setup -setup_margin [expr {$margin(route) + 40}] -skip_last_gasp -skip_gate_cloning
 unset_case_analysis [get_ports $block(test_enable)]
 repair_timing -hold -hold_margin $margin(hold) -allow_setup_violations -max_buffer_percent $clock(hold_buffer_percent)
 set_case_analysis 0 [get_ports $block(test_enable)]
+set_case_analysis 0 $scan_in_ports
+set_case_analysis 0 $scan_out_ports
 detailed_placement
 puts "groute: repair [expr {[clock seconds] - $start}] s"
 

@@ -30,4 +30,7 @@ if {$stage eq "final"} {
   apply_clock_estimate
   estimate_parasitics -placement
 }
+# The view serves the top's shift mode as well, so the test enables are left free: held at 0 as in the
+# mission mode, they removed the scan ports' arcs, and the top's scan outputs read as unconstrained.
+unset_case_analysis [get_ports $block(test_enable)]
 write_timing_model -library_name $block(name)_$view -cell_name $block(name) $out/$block(name)_$view.lib

@@ -58,8 +58,13 @@ set north_y [snap_up [expr {$south_y + $height + $spine}] $row_pair]
 set die_width [snap [expr {$end_channel + 3 * $column_pitch + $width + 12.0}] $x_step]
 set die_height [snap_up [expr {$north_y + $height + $band}] $row_pair]
 
+# The core stands one margin inside the die on every side, so that the rails and the M5 and M6 straps
+# end short of the edge pins. With the straps run to the die edge, the west pins on M6 and the north
+# and south pins on M5 landed on them: 186 router violations, and two shorts in sign-off's LVS.
+set pin_margin_x 1.08
+set pin_margin_y $row_pair
 initialize_floorplan -site $tech(site) -die_area "0 0 $die_width $die_height" \
-  -core_area "0 0 $die_width $die_height"
+  -core_area "$pin_margin_x $pin_margin_y [expr {$die_width - $pin_margin_x}] [expr {$die_height - $pin_margin_y}]"
 source $tech(tracks)
 
 # partitions
@@ -284,12 +289,13 @@ set tracker_top [expr {$spine_top - 2 * $tech(row_height)}]
 fence tracker $tracker_west $spine_bottom $tracker_east $tracker_top $tracker_cells
 
 # rows
-# pdngen puts no via on a rail that lies on the die edge, so the pair of rows on each outer edge is
-# removed.
+# pdngen puts no via on a rail that lies on the core edge, where the straps end, so the pair of rows
+# on each outer edge of the core is removed.
 set edge_margin [expr {round($row_pair * [$chip getDefUnits])}]
+set core [$chip getCoreArea]
 foreach row [$chip getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $edge_margin || [$box yMax] > [[$chip getDieArea] yMax] - $edge_margin} {
+  if {[$box yMin] < [$core yMin] + $edge_margin || [$box yMax] > [$core yMax] - $edge_margin} {
     odb::dbRow_destroy $row
   }
 }

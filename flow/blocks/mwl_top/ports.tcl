@@ -35,6 +35,7 @@ proc edge_buffer {name master x y input} {
 }
 
 set edge_ports 0
+set dropped_spine_buffers 0
 foreach bterm [$chip getBTerms] {
   if {![string match cpl* [$bterm getName]]} {
     continue
@@ -78,5 +79,16 @@ foreach bterm [$chip getBTerms] {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out
   }
+  # A port whose only load was the partition pin leaves the spine buffer with nothing to drive.
+  set spine_net [$chip findNet ${name}_spine_buffer_out]
+  if {[llength [$spine_net getITerms]] == 1} {
+    set buffer [$chip findInst ${name}_spine_buffer]
+    foreach iterm [$buffer getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $spine_net
+    incr dropped_spine_buffers
+  }
 }
-puts "cts: $edge_ports completion ports buffered at the partition edge"
+puts "cts: $edge_ports completion ports buffered at the partition edge, $dropped_spine_buffers spine buffers without a load removed"

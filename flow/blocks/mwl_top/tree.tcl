@@ -76,7 +76,16 @@ dict for {side taps} $sides {
     }
   }
 }
-puts "cts: root gates moved to the partition trunk"
+# Each root gate drives a partition's clock pin across the halo: the smallest gate left a 145 ps slew
+# there at TT.
+set root_gate [[ord::get_db] findMaster [string map {x1_ x4_} $tech(clock_gate)]]
+if {$root_gate eq "NULL"} {
+  flow_fail "no four-times drive of $tech(clock_gate)"
+}
+foreach gate $gates {
+  $gate swapMaster $root_gate
+}
+puts "cts: root gates moved to the partition trunk, as [$root_gate getName]"
 
 # register tree delay
 # The partitions' registers sit at the gate pins' arrival plus the gate and the partition's own
@@ -111,61 +120,166 @@ foreach inst [$chip getInsts] {
 }
 set register_pins {}
 foreach pin [all_registers -clock_pins -clock [get_clocks $block(clock_port)]] {
-  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+  if {![$master isBlock] && [$master getName] ne $tech(clock_gate)} {
     lappend register_pins $pin
   }
 }
 
-# leaf balance
-# With -no_insertion_delay the builder leaves the free-running leaves about 100 ps ahead of the
-# registers behind clock gates. Each leaf whose registers land more than 15 ps ahead of the median
-# register gets delay buffers ahead of its driver, about 25 ps each. The root delay below then moves
-# the whole register tree to the partitions' registers.
-proc leaf_arrivals {pins} {
-  set leaves [dict create]
+# far sinks
+# Placement can leave a register well away from the cluster of its leaf buffer: one stood 115 um
+# from it and took an 86 ps slew at its clock pin at TT, against 60. Each register more than 40 um
+# from its leaf driver gets a buffer of its own beside it.
+proc clock_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {$master in $::tech(clock_buffers)} {
+    return [[$inst findITerm Y] getNet]
+  }
+  if {$master eq $::tech(clock_gate)} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  return NULL
+}
+
+proc clock_input {inst} {
+  if {[[$inst getMaster] getName] eq $::tech(clock_gate)} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+proc register_names {pins} {
+  set names [dict create]
   foreach pin $pins {
-    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
+    dict set names [[sta::sta_to_db_inst [$pin instance]] getName] $pin
   }
-  return $leaves
+  return $names
 }
-estimate_parasitics -placement
-set arrivals [lsort -real [lmap pin $register_pins {get_property $pin arrival_max_rise}]]
-set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-set leaf_delays 0
-for {set pass 0} {$pass < 6} {incr pass} {
-  set added 0
-  dict for {name arrivals} [leaf_arrivals $register_pins] {
-    set short [expr {$median - 15 - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    if {$short <= 0} {
-      continue
-    }
-    set driver [[[$chip findNet $name] getFirstOutput] getInst]
-    set master [[$driver getMaster] getName]
-    if {$master in $tech(clock_buffers)} {
-      set input [$driver findITerm A]
-    } elseif {$master eq $tech(clock_gate)} {
-      set input [$driver findITerm CLK]
-    } else {
-      continue
-    }
-    lassign [$driver getLocation] x y
-    for {set count [expr {max(1, int($short / 25))}]} {$count > 0} {incr count -1} {
-      set net [$input getNet]
-      $input disconnect
-      set delayed [trunk_buffer clk_leaf_delay$leaf_delays [lindex $tech(clock_buffers) 0] \
+set registers [register_names $register_pins]
+
+set far_sinks 0
+set far_limit [expr {40 * $units}]
+dict for {name pin} $registers {
+  set inst [$chip findInst $name]
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    flow_fail "register $name has no CLK pin on a net"
+  }
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] dx dy
+    lassign [$inst getLocation] x y
+    if {abs($x - $dx) + abs($y - $dy) > $far_limit} {
+      $iterm disconnect
+      set local [trunk_buffer clk_far_sink$far_sinks [lindex $tech(clock_buffers) 0] \
         [expr {double($x) / $units}] [expr {double($y) / $units}] $net]
-      $input connect $delayed
-      incr leaf_delays
-      incr added
+      $iterm connect $local
+      incr far_sinks
     }
   }
-  puts "cts: leaf balance pass $pass, $added delay buffers"
-  if {$added == 0} {
-    break
-  }
-  estimate_parasitics -placement
 }
-puts [format "cts: %d leaf delay buffers for a median register at %.1f ps" $leaf_delays $median]
+puts "cts: $far_sinks far registers buffered"
+
+# register balance
+# With -no_insertion_delay the builder leaves the registers behind clock gates, whose subtrees are two
+# to four buffers deep, up to 150 ps behind the free-running ones. A delay ahead of a leaf that also
+# feeds a gate delays the gate's registers as well. Every register is brought instead to the arrival
+# of the latest (the 99th percentile), with the delay placed as high in the tree as the registers
+# below allow: ahead of a buffer or gate whose whole subtree is early, and on a branch of its own for
+# the registers of a net whose other loads lead to later ones. Sign-off holds the registers on port
+# paths to 5% of the period around the mean arrival, which the port budgets count from.
+set delay_step 25.0
+proc register_arrivals {registers} {
+  set arrivals [dict create]
+  dict for {name pin} $registers {
+    dict set arrivals $name [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+# the least delay that every register below a net can take
+proc subtree_need {net} {
+  set need 1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $::arrivals [$inst getName]]} {
+      set need [expr {min($need, $::balance_target - [dict get $::arrivals [$inst getName]])}]
+    } elseif {[set output [clock_output $inst]] ne "NULL"} {
+      set need [expr {min($need, [subtree_need $output])}]
+    }
+  }
+  return $need
+}
+
+# A chain of count buffers, the last of them sized for its loads.
+proc delay_chain {prefix count input {loads 1}} {
+  for {set k 0} {$k < $count} {incr k} {
+    set master [lindex $::tech(clock_buffers) 0]
+    if {$k == $count - 1 && $loads > 3} {
+      set master [lindex $::tech(clock_buffers) [expr {$loads > 8 ? 2 : 1}]]
+    }
+    set input [trunk_buffer ${prefix}_$::delay_buffers $master {*}$::chain_location $input]
+    incr ::delay_buffers
+  }
+  return $input
+}
+
+proc balance_net {net added} {
+  set need [expr {[subtree_need $net] - $added}]
+  set driver [$net getFirstOutput]
+  if {$need >= 20 && $driver ne "NULL" && [clock_output [$driver getInst]] ne "NULL"} {
+    set count [expr {int(round($need / $::delay_step))}]
+    set input [clock_input [$driver getInst]]
+    lassign [[$driver getInst] getLocation] x y
+    set ::chain_location [list [expr {double($x) / $::units}] [expr {double($y) / $::units}]]
+    set parent [$input getNet]
+    $input disconnect
+    $input connect [delay_chain clk_balance $count $parent]
+    set added [expr {$added + $count * $::delay_step}]
+  }
+  set registers {}
+  set register_need 1e9
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $::arrivals [$inst getName]]} {
+      lappend registers $iterm
+      set register_need [expr {min($register_need, $::balance_target - [dict get $::arrivals [$inst getName]])}]
+    } elseif {[clock_output $inst] ne "NULL"} {
+      lappend children $inst
+    }
+  }
+  set register_need [expr {$register_need - $added}]
+  if {[llength $children] && [llength $registers] && $register_need >= 20} {
+    set count [expr {int(round($register_need / $::delay_step))}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set ::chain_location [list [expr {$sum_x / [llength $registers] / $::units}] \
+      [expr {$sum_y / [llength $registers] / $::units}]]
+    foreach iterm $registers {
+      $iterm disconnect
+    }
+    set branch [delay_chain clk_branch $count $net [llength $registers]]
+    foreach iterm $registers {
+      $iterm connect $branch
+    }
+  }
+  foreach child $children {
+    balance_net [clock_output $child] $added
+  }
+}
 
 set root NULL
 foreach iterm [$port_net getITerms] {
@@ -176,22 +290,58 @@ foreach iterm [$port_net getITerms] {
 if {$root eq "NULL"} {
   flow_fail "no register tree on the clock port"
 }
+
+estimate_parasitics -placement
+set arrivals [register_arrivals $registers]
+set sorted [lsort -real [dict values $arrivals]]
+set balance_target [lindex $sorted [expr {int(0.99 * ([llength $sorted] - 1))}]]
+puts [format "cts: registers from %.1f to %.1f ps, balanced to %.1f ps" [lindex $sorted 0] [lindex $sorted end] \
+  $balance_target]
+set delay_buffers 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set before $delay_buffers
+  balance_net [[$root findITerm Y] getNet] 0
+  puts "cts: balance pass $pass, [expr {$delay_buffers - $before}] delay buffers"
+  estimate_parasitics -placement
+  set arrivals [register_arrivals $registers]
+  if {$delay_buffers == $before} {
+    break
+  }
+}
+set sorted [lsort -real [dict values $arrivals]]
+puts [format "cts: %d balance buffers, registers from %.1f to %.1f ps, median %.1f ps" $delay_buffers \
+  [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {[llength $sorted] / 2}]]]
+
+# The register tree and the partitions' registers are then brought together: a delay at the register
+# tree's root where the partitions' registers are later, or ahead of the partition trunk where they
+# are earlier.
 set delay_count 0
+set direction {}
 while {1} {
   estimate_parasitics -placement
   set partition_registers [expr {[mean_arrival $partition_pins] + $insertion}]
   set top_registers [mean_arrival $register_pins]
   puts [format "cts: partition registers at %.1f ps, top registers at %.1f ps" $partition_registers $top_registers]
-  if {$top_registers + 8 >= $partition_registers || $delay_count >= 24} {
+  if {$direction eq ""} {
+    set direction [expr {$top_registers < $partition_registers ? "registers" : "partitions"}]
+  }
+  if {$direction eq "registers" && $top_registers + 8 >= $partition_registers} {
     break
   }
-  set input [$root findITerm A]
+  if {$direction eq "partitions" && $partition_registers + 8 >= $top_registers} {
+    break
+  }
+  if {$delay_count >= 24} {
+    break
+  }
+  set delayed_inst [expr {$direction eq "registers" ? $root : [$chip findInst clk_trunk_centre]}]
+  set input [$delayed_inst findITerm A]
   set net [$input getNet]
-  lassign [$root getLocation] x y
+  lassign [$delayed_inst getLocation] x y
   $input disconnect
-  set delayed [trunk_buffer clk_register_delay$delay_count [lindex $tech(clock_buffers) 0] \
+  set delayed [trunk_buffer clk_${direction}_delay$delay_count [lindex $tech(clock_buffers) 0] \
     [expr {double($x) / $units}] [expr {double($y) / $units}] $net]
   $input connect $delayed
   incr delay_count
 }
-puts "cts: $delay_count delay buffers ahead of the register tree"
+puts "cts: $delay_count delay buffers ahead of the $direction"
