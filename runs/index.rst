@@ -21,6 +21,9 @@ trial    mwl_top        32     global route           -88.4   -170.8   +10      
 8a9d163  mwl_top        32     clock tree             +2.9    0        +10            not run   not run  33,699  334 leaf delay buffers, 64 completion port buffers
 8a9d163  mwl_top        32     global route           -8.7    -8.7     -22.6 (SS)     0         not run  34,819  second full route after repair, 2,019 s stage
 be973cf  mwl_top        32     routed, sign-off run   +5.7    0        -74.7 (shift)  0         186      34,819  sign-off FAIL, 17 passed, 13 failed
+db89301  mwl_top        32     clock tree             +17.7   0        +10            not run   not run  30,344  register balance, 523 buffers, ICGx4 root gates
+db89301  mwl_top        32     global route           -8.8    -17.3    -5.5           0         not run  30,907  scan ports buffered, setup margin +40 ps
+db89301  mwl_top        32     routed, sign-off run   +24.6   0        -7.0 (FF)      0         0        30,907  sign-off FAIL, 21 passed; core inset from the edges
 =======  =============  =====  =====================  ======  =======  =============  ========  =======  ======  ====================================================
 
 Rows marked trial ran on scripts that were changed before they were committed, and are kept for their diagnosis. The top's trial global route of this pass ran on the partition's views from before its ECO round, without the completion port buffers; its worst path, ``cpl2_valid`` into partition 2 (-88.4 ps), hung the partition pin on a chain down to the spine and back, which the port buffers in the edge strip now avoid. Its trial detailed route stalled at about 180 violations on M5 and M6 from the fifth iteration and was stopped. The top's trial clock tree ran on partition views written from the partition's global route. Its worst path, ``rr_ready`` through a 32-bit carry chain into the release count (-147.3 ps), led to the RTL change of the tracker that counts the registered handshake.
@@ -34,3 +37,4 @@ Records:
 - Partition ECO and sign-off run (``mwl_partition_eco.rst``)
 - RC correlation of the routed partition (``rc_correlation.rst``, written by ``make check-rc``)
 - Top routing and first sign-off run (``mwl_top_route.rst``)
+- Top second pass and sign-off run (``mwl_top_signoff.rst``)

@@ -6,30 +6,30 @@ The launcher takes task records and their payload from the task shader, steers e
 
 The picture shows the routed partition: four 256x128 banks in two facing pairs, the 128x64 task-queue macro at the inner (south) edge, and the logic between them.
 
-**Status: not signed off.** The partition is routed, repaired by an ECO round and streamed to GDS. Its full sign-off run passes 26 checks, with setup +1.9 ps at SS and hold +6.3 ps at FF, and fails two: one clock pin at 60.3 ps against 60 ps at TT, and 19 signal pins over the slew limit at SS (runs/mwl_partition_eco.rst). The top, built with these partition views, is routed with 186 router violations at the die edges and streamed to GDS, with setup +5.7 ps at SS in the flow's own report. Its first full sign-off run passes 17 checks and fails 13, among them setup (-35.4 ps), hold in shift mode, port clock skew and the edge violations (runs/mwl_top_route.rst). The rows of `signoff/pending` list what is open.
+**Status: not signed off.** The partition is routed, repaired by an ECO round and streamed to GDS. Its full sign-off run passes 26 checks, with setup +1.9 ps at SS and hold +6.3 ps at FF, and fails two: one clock pin at 60.3 ps against 60 ps at TT, and 19 signal pins over the slew limit at SS (runs/mwl_partition_eco.rst). The top is routed with no router violation and streamed to GDS; its second full sign-off run passes 21 checks, among them setup at every corner (+24.6 ps at SS), port skew, DRC, LVS, crossings and IR drop, and leaves four open: hold -7.0 ps at FF on one tracker scan path, clock slew 63.5 ps at TT on three pins, 184 pins over the slew limit (the hclk port's long wire and nets that the flow's pre-route RC reads too fast), and the partition level (runs/mwl_top_signoff.rst). The rows of `signoff/pending` list what is open.
 
 ## Targets and results
 
-Figures at SS rest on the SRAMs' typical-only Liberty. Those of the top come from placement with an estimated clock latency and no routing, so they are estimates.
+Figures at SS rest on the SRAMs' typical-only Liberty.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | partition setup | 1.25 ns at SS, 5% OCV | WNS +1.9 ps after the ECO round, signoff's figure | `signoff run signoff/mwl_partition.toml`, runs/mwl_partition_eco.rst |
-| top setup | 1.25 ns at SS, 5% OCV, WNS within 62 ps at placement | WNS -10.0 ps, TNS -12.4 ps after placement | commit 6f6d251, runs/mwl_top_place.rst |
+| top setup | 1.25 ns at SS, 5% OCV | WNS +24.6 ps after routing, signoff's figure | `signoff run signoff/mwl_top.toml`, commit db89301, runs/mwl_top_signoff.rst |
 | partition size | about 24,000 cells, TASKS 32 to 64 | 23,425 cells synthesized at TASKS = 32, 24,297 placed | runs/tasks_sizing.rst |
 | partition outline | 53% starting utilization | 149.472 x 135.000 um, 52.9% at the floorplan | runs/mwl_partition_place.rst |
 | top outline | two rows of four, channels at most 12 um | 656.208 x 340.200 um, channels 11.664 um, spine 59.4 um | runs/mwl_top_place.rst |
 | first-wave latency | at most 10 cycles | 8 cycles (`bench_first_wave_cycles`) | `signoff run signoff/mwl_partition.toml --only lock,design,bench`, commit fe9f415 |
 | throughput | at least 7,990 waves per 1,000 cycles | 8,000 (`bench_waves_per_kcycle`) | `signoff run signoff/mwl_top.toml --only lock,design,bench,mutants`, commit 0bfe170 |
 | mutants | 85% of 30 and 70% of 20 | partition passes; top 28 of 30 and 18 of 20 | same runs, and every CI run |
-| SLVT share | at most 25% of cells | 7.1% partition, 3.9% top, after placement | runs/index.rst |
-| setup and hold in every mode at SS and FF | met after routing | partition met (setup +1.9 ps SS, hold +6.3 ps FF, both modes); top not run | runs/mwl_partition_eco.rst |
+| SLVT share | at most 25% of cells | 6.42% partition, 5.24% top, final databases | `make check-slvt`, runs/mwl_top_signoff.rst |
+| setup and hold in every mode at SS and FF | met after routing | partition met (setup +1.9 ps SS, hold +6.3 ps FF, both modes); top setup met in both modes, hold -7.0 ps at FF on one tracker scan path; flat timing the same | runs/mwl_partition_eco.rst, runs/mwl_top_signoff.rst |
 | idle power | at most 15% of full load | 0.048 on placed netlists (estimate); not run on signed-off netlists | runs/index.rst |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.54% VDD, 0.44% VSS; top not run | runs/mwl_partition_eco.rst |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.54% VDD, 0.44% VSS; top 0.245% VDD, 0.281% VSS | runs/mwl_partition_eco.rst, runs/mwl_top_signoff.rst |
 | RC correlation | within 10% of OpenRCX | not met: M2 R +55.6%, M3 R +16.1%, M4 R +12.6%, M3, M5, M6 C -11 to -14% | runs/rc_correlation.rst |
 | stage WNS | place, CTS and global route within 50 ps of signed-off WNS | +73.2, +79.4, +1.2 ps against +1.9 ps signed off: not met at place and CTS | `make check-stage-wns` |
 
-What is closed: the specification and its review table, the two Murphi models, the RTL and testbenches of both levels (every run passes, mutants and coverage in CI), the partition to GDS with every sign-off check but two, and CI through the partition's placement and the early sign-off runs. What is open: the top's sign-off misses, the partition's two, and the project's own checks that need the signed-off top, all listed in `signoff/pending`. A paced task needs 16G waves for eight waves per cycle, one record cycle more than the 8(2G - 1) of the first plan (see the review table, R4).
+What is closed: the specification and its review table, the two Murphi models, the RTL and testbenches of both levels (every run passes, mutants and coverage in CI), the partition to GDS with every sign-off check but two, and CI through the partition's placement and the early sign-off runs. What is open: the top's four sign-off misses, the partition's two, flat timing (the same hold miss), the power ratio on signed-off data, RC correlation and stage WNS, all listed in `signoff/pending`. A paced task needs 16G waves for eight waves per cycle, one record cycle more than the 8(2G - 1) of the first plan (see the review table, R4).
 
 ## Building
 
