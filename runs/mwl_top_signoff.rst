@@ -42,8 +42,10 @@ clocks         port skew passes at every corner (clk 38.7 ps from the mean at SS
 electrical     184 pins over 0.32 ns at SS: the hclk port drives the hclk root buffer over a long wire
                (1.67 ns at ``clkbuf_0_hclk/A``, 107.6 fF at the port); the rest 0.33 to 0.49 ns on scan port
                buffers and spine nets; port buffers pass
-levels         the partition's own run judged its GDS from before the stream fix, and failed two checks
+levels         the partition's own run judged its GDS from before the stream fix (see below)
 =============  ==========================================================================================
+
+The partition was judged again on its current GDS after this run (``signoff run signoff/mwl_partition.toml -j 14 --record``, 10 minutes): SIGNOFF OPEN, 26 checks passed, and open only on its two listed misses, clock slew 60.339 ps at TT on one pin and 19 pins over the slew limit at SS (worst 0.439 ns), as in ``mwl_partition_eco.rst``.
 
 The crossing of ``hresetn`` into ``u_regs.held`` is listed under scheme other with its reason, and sign-off shows it as not verified.
 
