@@ -41,8 +41,8 @@ make variable                  default                                          
 =============================  ==================================================  ===========================================
 ``POWER_TOP_NETLIST``          ``build/signoff/mwl_top/layout/final.v``            top netlist, partitions as instances
 ``POWER_PARTITION_NETLIST``    ``build/signoff/mwl_partition/layout/final.v``      partition netlist
-``POWER_TOP_SPEF``             ``build/signoff/mwl_top/parasitics/tt.spef``        top parasitics at TT, empty for none
-``POWER_PARTITION_SPEF``       ``build/signoff/mwl_partition/parasitics/tt.spef``  partition parasitics at TT, empty for none
+``POWER_TOP_SPEF``             ``build/signoff/mwl_top/parasitics/TT.spef``        top parasitics at TT, empty for none
+``POWER_PARTITION_SPEF``       ``build/signoff/mwl_partition/parasitics/TT.spef``  partition parasitics at TT, empty for none
 ``POWER_SDC``                  ``constraints/mwl_top.sdc``                         constraints of the ``func`` mode
 ``POWER_DIR``                  ``build/power_ratio``                               simulation, activity, logs and reports
 =============================  ==================================================  ===========================================

@@ -4,8 +4,8 @@ TECH_FILE ?= $(BUILD)/tech/asap7.tcl
 # flat netlist and typical parasitics of the signed-off levels
 POWER_TOP_NETLIST ?= $(BUILD)/signoff/mwl_top/layout/final.v
 POWER_PARTITION_NETLIST ?= $(BUILD)/signoff/mwl_partition/layout/final.v
-POWER_TOP_SPEF ?= $(BUILD)/signoff/mwl_top/parasitics/tt.spef
-POWER_PARTITION_SPEF ?= $(BUILD)/signoff/mwl_partition/parasitics/tt.spef
+POWER_TOP_SPEF ?= $(BUILD)/signoff/mwl_top/parasitics/TT.spef
+POWER_PARTITION_SPEF ?= $(BUILD)/signoff/mwl_partition/parasitics/TT.spef
 POWER_SDC ?= constraints/mwl_top.sdc
 POWER_DIR ?= $(BUILD)/power_ratio
 POWER_JOBS ?= 3
