@@ -24,12 +24,12 @@ Figures at SS rest on the SRAMs' typical-only Liberty.
 | mutants | 85% of 30 and 70% of 20 | partition passes; top 28 of 30 and 18 of 20 | same runs, and every CI run |
 | SLVT share | at most 25% of cells | 6.42% partition, 5.24% top, final databases | `make check-slvt`, runs/mwl_top_signoff.rst |
 | setup and hold in every mode at SS and FF | met after routing | partition met (setup +1.9 ps SS, hold +6.3 ps FF, both modes); top setup met in both modes, hold -7.0 ps at FF on one tracker scan path; flat timing the same | runs/mwl_partition_eco.rst, runs/mwl_top_signoff.rst |
-| idle power | at most 15% of full load | 0.048 on placed netlists (estimate); not run on signed-off netlists | runs/index.rst |
+| idle power | at most 15% of full load | 0.0560 on the signed-off netlists (idle 4.274 mW, full load 76.311 mW) | `make check-power-ratio`, runs/mwl_top_signoff.rst |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.54% VDD, 0.44% VSS; top 0.245% VDD, 0.281% VSS | runs/mwl_partition_eco.rst, runs/mwl_top_signoff.rst |
 | RC correlation | within 10% of OpenRCX | not met: M2 R +55.6%, M3 R +16.1%, M4 R +12.6%, M3, M5, M6 C -11 to -14% | runs/rc_correlation.rst |
 | stage WNS | place, CTS and global route within 50 ps of signed-off WNS | +73.2, +79.4, +1.2 ps against +1.9 ps signed off: not met at place and CTS | `make check-stage-wns` |
 
-What is closed: the specification and its review table, the two Murphi models, the RTL and testbenches of both levels (every run passes, mutants and coverage in CI), the partition to GDS with every sign-off check but two, and CI through the partition's placement and the early sign-off runs. What is open: the top's four sign-off misses, the partition's two, flat timing (the same hold miss), the power ratio on signed-off data, RC correlation and stage WNS, all listed in `signoff/pending`. A paced task needs 16G waves for eight waves per cycle, one record cycle more than the 8(2G - 1) of the first plan (see the review table, R4).
+What is closed: the specification and its review table, the two Murphi models, the RTL and testbenches of both levels (every run passes, mutants and coverage in CI), the partition to GDS with every sign-off check but two, and CI through the partition's placement and the early sign-off runs. What is open: the top's four sign-off misses, the partition's two, flat timing (the same hold miss), RC correlation and stage WNS, all listed in `signoff/pending`. A paced task needs 16G waves for eight waves per cycle, one record cycle more than the 8(2G - 1) of the first plan (see the review table, R4).
 
 ## Building
 
