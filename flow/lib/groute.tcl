@@ -87,6 +87,24 @@ if {$second_route} {
 }
 puts "groute: repair [expr {[clock seconds] - $start}] s"
 
+# slew on the final routes
+# The routes that the repair's own buffers and the hold buffers make differ from the ones it repaired
+# on: on the partition of 8e75867, 60 pins read over their limit on the stage's final routes, worst an
+# OR4x1 whose nine loads the router took round 162 um of wire (447 ps at SS), and the same pins were
+# over once routed in detail. Each pin over its limit on the final routes gets one more repair.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  estimate_parasitics -global_routing
+  set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "groute: $over slew and capacitance pins over their limits on the routes, pass $pass"
+  if {!$over} {
+    break
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $margin(slew) -cap_margin $margin(slew)
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow(build)/groute_congestion_slew.rpt
+}
+
 # fill
 # Filler and decap cells go in ahead of detailed routing, so that every row is continuous.
 filler_placement $tech(fillers)

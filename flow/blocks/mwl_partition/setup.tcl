@@ -36,7 +36,14 @@ set block(place_density) 0.62
 set block(repair_free_enables) {scan_en test_mode}
 # The outer band's fence guides global placement only (flow/blocks/mwl_partition/place.tcl).
 set block(release_fences) 1
-set block(threads) 8
+# Twelve threads: the detailed router's first iterations use them all, and the top's early stages
+# fit beside the partition's sign-off run on the other three cores.
+set block(threads) 12
+
+# The scan chains are joined to their ports after the ports were buffered, so each scan port gets a
+# buffer of its own at global route (flow/lib/groute.tcl). Without it, the routed partition of 8e75867
+# had 10 scan ports meeting logic with no buffer between.
+set block(scan_port_buffers) 1
 
 # routing
 set block(route_adjustment) 0.25
