@@ -81,6 +81,21 @@ foreach line $lines {
   dict set references $pin 1
 }
 
+# write_sdc gives the early and late derates in an order that changes from run to run, so each run of
+# derate lines is sorted: they set different sides and do not depend on their order.
+set sorted {}
+set derates {}
+foreach line [concat $resolved [list {}]] {
+  if {[string match set_timing_derate* $line]} {
+    lappend derates $line
+    continue
+  }
+  lappend sorted {*}[lsort $derates]
+  set derates {}
+  lappend sorted $line
+}
+set resolved [lrange $sorted 0 end-1]
+
 foreach line $resolved {
   if {[string match *-reference_pin* $line]} {
     flow_fail "a reference pin is left in: $line"
