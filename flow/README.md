@@ -13,7 +13,7 @@ Tcl scripts for OpenROAD and Yosys that take one block from RTL to GDS and hand-
 | `floorplan` | `lib/floorplan.tcl` | `synth.v` | `floorplan.odb` | scan flops swapped in, die and core, macros, pins and power grid (block hook `floorplan.tcl`) |
 | `place` | `lib/place.tcl` | `floorplan.odb` | `placed.odb` | port buffers, the block's fences (hook `place.tcl`), ties, timing-driven global placement, scan chains stitched by place, repair at the estimated clock latency |
 | `cts` | `lib/cts.tcl` | `placed.odb` | `cts.odb` | clock tree, SRAM clock buffers, the block's own clock structure (hook `tree.tcl`), chains restitched along the leaves, slow leaves split, setup and hold repair |
-| `groute` | `lib/groute.tcl` | `cts.odb` | `groute.odb` | global route, repair on routed estimates (slew with a margin, setup, hold at SS and FF), fill |
+| `groute` | `lib/groute.tcl` | `cts.odb` | `groute.odb` | global route, repair on routed estimates (slew with a margin, setup, hold at SS and FF), up to two more slew repairs on the final routes while any pin reads over its limit, fill |
 | `route` | `lib/route.tcl` | `groute.odb` | `routed.odb` | detailed route, antenna check |
 | `eco` | `lib/extract.tcl`, `lib/eco.tcl` | `routed.odb` | `eco1.odb`, `eco.odb` | two ECO rounds, each a stage of its own on the extraction of the database before it (see below) |
 | `finish` | `lib/finish.tcl`, `lib/stream.py` | `eco.odb` (or `FINISH_STAGE`) | `final.odb`, `.v`, `.def`, `.gds`, `.spef`, `.png` | SPEF-safe names, netlist, DEF, GDS of every wire segment, picture, extraction and a report at SS |
@@ -68,7 +68,7 @@ Each stage before extraction repairs setup to a margin above zero (`lib/margins.
 | global route | 30 ps | WNS +12.6 ps; detailed routing then lost 30 ps (-17.0 ps extracted) | the extracted wires against the routed estimates |
 | ECO rounds | 10 ps | on extracted parasitics | the signed-off figure itself |
 
-Hold is repaired to 10 ps above zero at SS and FF at every stage after the tree, and slew and capacitance 10% inside their limits from global route on. Clock leaves are split over 50 ps at SS after the tree and over 55 ps in an ECO round, against sign-off's 60 ps at TT, which is about 65 ps at SS on these leaves.
+Hold is repaired to 10 ps above zero at SS and FF at every stage after the tree, and slew and capacitance 10% inside their limits from global route on. Global route repairs slew again on its own final routes, since the routes of its new buffers differ from those that it repaired on: on the partition of 8e75867, 60 pins read over the limit on the stage's final routes and the same pins were over once routed in detail; on the build of d9d1979 the extra pass found 36 pins over, buffered 7 nets, and the next pass found none. Clock leaves are split over 50 ps at SS after the tree and over 55 ps in an ECO round, against sign-off's 60 ps at TT, which is about 65 ps at SS on these leaves.
 
 ## Technology set-up
 
