@@ -24,7 +24,10 @@ if {[info exists block(scan_port_buffers)] && $block(scan_port_buffers)} {
     if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
       continue
     }
-    insert_buffer -buffer_cell $tech(hold_buffer) -net [$net getName] -buffer_name [$bterm getName]_port_buffer
+    # no brackets in the name: OpenSTA's SPEF reader loses the pins of an instance named after a bus
+    # port with text after the subscript (the routed partition of d9d1979 left the nets of its 11 scan port buffers unannotated)
+    insert_buffer -buffer_cell $tech(hold_buffer) -net [$net getName] \
+      -buffer_name [string map {[ _ ] _} [$bterm getName]]_port_buffer
   }
   detailed_placement
 }
