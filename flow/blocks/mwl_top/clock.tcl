@@ -15,3 +15,11 @@ set clock(cts_args) {-no_insertion_delay}
 set clock(macro_pin) clk
 set clock(sram_buffer_delay) 15
 set clock(hold_buffer_percent) 40
+
+# hold
+# The top repairs hold to 30 ps above zero rather than the flow's 10. A trial of the present flow on
+# partition views of the first pass (outside make, global route of commit 84b8b38, detailed route at
+# 6 threads) read hold +10.4 ps at SS at the end of global route and -18.7 ps once routed and
+# extracted, on u_intake.entry0[48] to tq_data_west[45] (65 endpoints at SS, 31 at FF): the top's
+# tree, about 600 ps deep, moved 29 ps between the two. Setup had 340 ps to spare there.
+set margin(hold) 30
