@@ -13,4 +13,17 @@ global route              WNS -8.8 ps, 30,907 cells      WNS +18.9 ps, 32,080 ce
 
 Placement's worst paths are the completion inputs into the partitions, which the clock-tree stage buffers at the partition edge, as in earlier builds. The hclk port drives its root buffer beside the pin, 38.8 um from the tree's root, and the hclk tree has 185 sinks. Global route repaired slew with 267 buffers in 221 nets, setup on 121 endpoints and hold on 304 endpoints with 450 buffers. Stage times: synthesis 36 s, floorplan 399 s, placement 821 s, clock tree 627 s, global route 2,148 s.
 
-Not run: detailed routing, the ECO round with every net routed again, and sign-off. The figures rest on the old partition views, whose clock latency differs from what the rebuilt partition will give.
+Detailed route and extraction of the trial
+------------------------------------------
+
+The trial's global route was then routed in detail on the flow of commit ``d9d1979`` (``flow/lib/route.tcl``, outside make, 6 threads, beside a partition build at 12 threads), extracted with ``flow/lib/extract.tcl`` and timed in an OpenROAD session for each of SS and FF with the functional constraints and the extracted SPEF:
+
+- Detailed route: 0 violations after 8 iterations (16,160, 2,867, 2,145, 95, 6, 2, 2, 0), 2,986 s.
+- Setup at SS: +340.1 ps.
+- Hold: -18.7 ps at SS (65 endpoints), -15.7 ps at FF (31 endpoints). The worst is ``u_intake.entry0[48]`` to ``tq_data_west[45]``: launched at 592 ps and captured at 744 ps at SS, the capture branch carrying ten ``clk_balance`` buffers. Global route had read hold +10.4 ps at SS on its final routes, so routing and extraction moved it 29 ps.
+- Slew at SS: 21 pins over 0.32 ns, worst ``_23068_/B`` at 448 ps.
+- The SPEF reader left the scan port buffers unannotated (``scan_in[0]_port_buffer10880`` and the rest): global route named them after the bus port with its brackets. Commit ``3798f6a`` and later name them without brackets.
+
+What followed from it: the top repairs hold to 30 ps (``flow/blocks/mwl_top/clock.tcl``), global route repairs slew once more on its final routes (``flow/lib/groute.tcl``), and the scan port buffers lose their brackets.
+
+Not run: the ECO round with every net routed again, and sign-off. The figures rest on the old partition views, whose clock latency differs from what the rebuilt partition will give.
