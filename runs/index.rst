@@ -34,6 +34,11 @@ da90013  mwl_top        32     ECO round (stopped)    n/a     n/a      not run  
 8e75867  mwl_partition  32     routed, sign-off run   -17.0   -140.9   -21.3 (FF)     0         0        30,857  no ECO; FAIL: slack, electrical; clock slew met
 84b8b38  mwl_top        32     clock tree             +19.8   0        +10            not run   not run  31,207  trial, 6 threads, views of 1a7bde1, fabric fence
 84b8b38  mwl_top        32     global route           +18.9   0        +10            0         not run  32,080  trial; 267 slew and 450 hold buffers
+d9d1979  mwl_partition  32     ECO round (stopped)    +15.5   n/a      -56.3          0         3,625    30,010  scan port buffers unannotated (brackets); rerun
+3798f6a  mwl_partition  32     global placement       +21.4   0        not run        not run   not run  24,557  12 threads, the same placement as d9d1979
+3798f6a  mwl_partition  32     clock tree             +36.7   0        +10 (FF)       not run   not run  29,388  2,533 hold buffers, SRAM sources by Elmore delay
+3798f6a  mwl_partition  32     global route           +30.7   0        -7.2           0         not run  30,010  slew repaired again on final routes: 7 nets
+3798f6a  mwl_partition  32     first ECO, sign-off    +5.9    0        +1.3 (FF)      0         0        30,159  sign-off: clocks (stale row), 23 slew pins SS
 =======  =============  =====  =====================  ======  =======  =============  ========  =======  ======  ====================================================
 
 The two ECO rows of this pass stopped before a routed result, so their WNS (the repair's estimate on partly new wires) is given as n/a, and DRC is the router's count of violations when it was stopped (runs/eco_rounds.rst). Rows marked trial ran on scripts that were changed before they were committed, and are kept for their diagnosis. The top's trial global route of this pass ran on the partition's views from before its ECO round, without the completion port buffers; its worst path, ``cpl2_valid`` into partition 2 (-88.4 ps), hung the partition pin on a chain down to the spine and back, which the port buffers in the edge strip now avoid. Its trial detailed route stalled at about 180 violations on M5 and M6 from the fifth iteration and was stopped. The top's trial clock tree ran on partition views written from the partition's global route. Its worst path, ``rr_ready`` through a 32-bit carry chain into the release count (-147.3 ps), led to the RTL change of the tracker that counts the registered handshake.
@@ -47,6 +52,7 @@ Records:
 - Partition ECO and sign-off run (``mwl_partition_eco.rst``)
 - RC correlation of the routed partition (``rc_correlation.rst``, written by ``make check-rc``)
 - Partition rebuild on measured wire estimates (``mwl_partition_rebuild.rst``)
+- Partition closure build (``mwl_partition_closure.rst``)
 - Hand-off read-back (``handoff_readback.rst``)
 - Top trial on the present flow (``mwl_top_trial.rst``)
 - Top routing and first sign-off run (``mwl_top_route.rst``)

@@ -1,0 +1,57 @@
+Partition closure build
+=======================
+
+The partition was rebuilt from synthesis on the flow with the SRAM clock sources of ``c7d7b31``, the stage margins of ``efffb62``, the ECO rounds in attempts of ``6c8d1bb``, and three changes made from what the build of ``8e75867`` showed:
+
+- **Slew on global route's final routes** (``d9d1979``, ``flow/lib/groute.tcl``). On the global routes of ``8e75867``, 60 pins read over their limit at SS after the stage's repair, worst ``_29883_/B1`` at 447 ps behind an ``OR4x1`` whose nine loads the router took round 162 um of wire; the same pins were over once routed in detail (104 pins). Global route now repairs slew once more on its own final routes while any pin reads over its limit.
+- **Scan port buffers at global route** (``d9d1979``). The routed partition of ``8e75867`` had 10 scan ports meeting logic with no buffer between; the partition now sets ``block(scan_port_buffers)``, as the top does.
+- **Scan port buffer names** (``3798f6a``). The first build of this series (``d9d1979``) named those buffers after the bus port with its brackets (``scan_in[5]_port_buffer4535``), and OpenSTA's SPEF reader left their nets unannotated: the ECO round then read the scan-in hold paths at FF at -32.5 ps on wire it did not see. That build was stopped in its first ECO round and rerun from global route with the names mapped.
+
+The partition routes at 12 threads (``flow/blocks/mwl_partition/setup.tcl``).
+
+Stage results
+-------------
+
+``make views BLOCK=mwl_partition`` at commit ``3798f6a`` (synthesis to detailed route are the same as those of ``d9d1979``, whose stages ran in the same make at 18:46; the run from global route started at 20:26). Figures are the flow's own reports at SS in the functional mode.
+
+==================  =========================================================================  ========
+stage               result                                                                     time
+==================  =========================================================================  ========
+synthesis           23,922 cells                                                               31 s
+floorplan                                                                                      49 s
+placement           WNS +21.4 ps, 24,557 cells                                                 128 s
+clock tree          WNS +36.7 ps, 2,533 hold buffers, SRAM clock sources 41 to 51 ps from      364 s
+                    their targets at SS, one leaf split
+global route        WNS +30.7 ps, overflow 0; 172 slew buffers in 89 nets, 38 hold buffers;    508 s
+                    on the final routes 36 pins over, 12 buffers in 7 nets, then none
+detailed route      0 violations after 28 iterations (23,355, 7,447, 7,301, 1,469, 596 ...)    2,778 s
+first ECO round     extracted: setup +15.5 ps, hold -3.9 ps (SS and FF loaded); 6 ports        3,713 s
+                    buffered, one leaf split, 42 buffers in 30 nets for slew, 100 hold
+                    buffers; 5,901 nets routed again
+==================  =========================================================================  ========
+
+The first ECO round's route: attempt 1 stopped in its second iteration with DRT-1231 on ``u_payload.buffer0[472]``/SI, a flop beside the round's new cells; attempt 2 took up the 5,906 nets, its own and the five of that pin's cells, and routed clean after 17 iterations (25,606, 4,844, 3,764, 1,431, 907, 679, 600, 430, 376, 160, 100, 23, 14, 18, 11, 11, 0). The attempts converge here; the one that failed cost about 10 minutes.
+
+The second ECO round read setup +5.9 ps and hold +6.7 ps on the first round's extraction, split one leaf (56.1 ps at SS), inserted 9 buffers in 8 nets for slew and 30 hold buffers, and took up 2,003 nets. Its first attempt stopped on DRT-1231 as well; its second went from 12,498 violations to 1 by its 16th iteration and stayed at 1.
+
+Sign-off of the first ECO round
+-------------------------------
+
+So that sign-off could judge the partition while its second round routed, the first round's database was finished in a checkout of ``3798f6a`` with a copy of this build (``make views BLOCK=mwl_partition FINISH_STAGE=eco1 THREADS=3``, which ran only the finish and view stages) and judged there with ``signoff run signoff/mwl_partition.toml -j 3 --record`` (36 min, beside the second round at 12 threads). The checkout sat beside the locked limits, so the lock check ran and passed.
+
+::
+
+    SIGNOFF FAIL mwl_partition (not signed off): 26 passed; failed: clocks; open: electrical
+    fail pending/slew/*/TT: nothing fails under the pending row mwl_partition:clocks:slew/*/TT: remove the row
+    fail slew/func/SS: 23 pins over; worst _26358_/C1 0.4333 ns (at most 0.32), _26611_/C1 0.4327 ns (at most 0.32)
+    fail slew/func/TT: 3 pins over; worst _26358_/C1 0.3263 ns (at most 0.32), _26611_/C1 0.3255 ns (at most 0.32)
+
+Setup +5.9 ps at SS, hold +1.3 ps at FF in both modes, clock slew 52.1 ps at worst (limit 60 at TT), clock skew 71.8 ps, port skew 41.5 ps, DRC 0, router violations 0, LVS, equivalence, gate-level simulation, coverage (100% lines and branches), mutants (100% and 95%), IR drop 0.39%, power 36.91 mW at TT, 30,159 placed cells, 5,441.8 um2 of cells, 415,505 um of wire. ``clocks`` failed only on its stale pending row, which is now removed; clock slew passes at every corner.
+
+The slew misses are the round's own: the 23 pins sit on three nets, each an ``OR4x1`` driving nine, nine and five loads (``_11992_`` from ``_26058_``, ``_12156_`` from ``_26222_``, ``_12125_`` from ``_26191_``). On the routed database before the round, ``_26358_/C1`` read 224 ps at SS and ``_26595_/A2`` 260 ps, inside the repair's margin of 288 ps. The round took these nets up among the 5,901 around its new cells, and the router gave them longer wires: 433 and 355 ps. The second round, on the first round's extraction, found 8 nets over the margin and buffered them (9 buffers); that these three are among them is not checked here. A weak driver with many loads sits close to its limit whenever its net is routed again, so an ECO round that reroutes thousands of nets can push such nets over: the flow repairs them only in the next round, on their new wires.
+
+Open
+----
+
+- The second round's route and its sign-off run (``make views`` at ``3798f6a`` had not finished it when this record was written).
+- Weak drivers with many loads: repairing them with more margin before routing, or sizing them up, so that a rerouted net stays inside its limit, is not yet in the flow.
