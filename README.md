@@ -12,9 +12,9 @@ Figures at SS rest on the SRAMs' typical-only Liberty, so they are estimates. Ea
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition setup | 1.25 ns at SS, 5% OCV | WNS +1.9 ps after the ECO round, sign-off's figure | `signoff run signoff/mwl_partition.toml`, build of 1a7bde1, runs/mwl_partition_eco.rst |
+| partition setup | 1.25 ns at SS, 5% OCV | WNS +5.9 ps after the first ECO round, sign-off's figure (not a pass: slew) | `signoff run signoff/mwl_partition.toml`, build of 3798f6a, runs/mwl_partition_closure.rst |
 | top setup | 1.25 ns at SS, 5% OCV | WNS +24.6 ps after routing, sign-off's figure | `signoff run signoff/mwl_top.toml`, build of db89301, runs/mwl_top_signoff.rst |
-| hold in every mode at SS and FF | met after routing | partition +6.3 ps at FF, both modes; top -7.0 ps at FF on one tracker scan path, both modes | the same two runs |
+| hold in every mode at SS and FF | met after routing | partition +1.3 ps at FF, both modes (build of 3798f6a, first ECO round); top -7.0 ps at FF on one tracker scan path, both modes (build of db89301) | runs/mwl_partition_closure.rst, runs/mwl_top_signoff.rst |
 | partition size | about 24,000 cells, TASKS 32 to 64 | 23,425 cells synthesized at TASKS = 32, 24,557 placed | runs/tasks_sizing.rst; build of 8e75867, runs/mwl_partition_rebuild.rst |
 | partition outline | 53% starting utilization | 149.472 x 135.000 um die (20,178.72 um2), core 149.472 x 132.840 um, 52.9% at the floorplan; fixed at RTL freeze and locked | runs/rtl_freeze.rst |
 | top outline | two rows of four, channels at most 12 um | 656.208 x 340.200 um die (223,241.96 um2), core 654.048 x 339.120 um, channels 11.664 um, spine 59.4 um; fixed at RTL freeze and locked | runs/mwl_top_place.rst, runs/rtl_freeze.rst |
@@ -25,15 +25,15 @@ Figures at SS rest on the SRAMs' typical-only Liberty, so they are estimates. Ea
 | idle power | at most 15% of full load | 0.0560 (idle 4.274 mW, full load 76.311 mW) | `make check-power-ratio` on the sign-off netlists of 1a7bde1 and db89301 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.54% VDD, 0.44% VSS; top 0.245% VDD, 0.281% VSS | runs/mwl_partition_eco.rst, runs/mwl_top_signoff.rst |
 | RC correlation | M2 to M6 within 10% of OpenRCX on the routed partition | met: worst M4 C +1.8%, every layer's resistance equal | `make check-rc`, routed partition of 8e75867, runs/rc_correlation.rst |
-| stage WNS | placement, clock tree and global route within 50 ps of signed-off WNS | build of 8e75867: +21.4, +44.6 and +12.6 ps against -17.0 ps signed on its routed database without ECO rounds; the clock tree misses by 11.6 ps; margins now set from these drops | runs/mwl_partition_rebuild.rst |
+| stage WNS | placement, clock tree and global route within 50 ps of signed-off WNS | build of 3798f6a: +21.4, +36.7 and +30.7 ps against +5.9 ps on its first ECO round's sign-off run, worst 30.8 ps off; `make check-stage-wns` passes on it | runs/mwl_partition_closure.rst |
 
 ## Status
 
-**Neither level is signed off.** The last full sign-off runs are those of the first pass: the partition (build of 1a7bde1) passes every check but clock slew (one pin at 60.339 ps at TT, limit 60) and slew (19 pins over 0.32 ns at SS); the top (build of db89301) passes 21 checks, among them setup at every corner, port skew, DRC, LVS, crossings and IR drop, and misses hold at FF by 7.0 ps on one tracker scan path, clock slew on three pins (63.5 ps at TT), 184 slew pins, and the levels check, since the partition is not signed off.
+**Neither level is signed off.** The partition was rebuilt from synthesis on the present flow (commit 3798f6a, runs/mwl_partition_closure.rst). Its first ECO round's database, finished and judged on its own, passes 26 checks, among them setup (+5.9 ps at SS), hold (+1.3 ps at FF), clock slew (52.1 ps), DRC, LVS, IR, equivalence, gate-level simulation, coverage and mutants; it misses slew on 23 pins at SS and 3 at TT, on three OR4x1 nets that the round routed again with longer wires. The second ECO round, which buffers those nets, was still routing when this was written, and has no sign-off run. The last full sign-off run of the top is that of the build of db89301: it passes 21 checks and misses hold at FF by 7.0 ps on one tracker scan path, clock slew on three pins (63.5 ps at TT), 184 slew pins and the levels check.
 
-The flow has since been changed at the causes of those misses, and the partition was rebuilt from synthesis on it (build of 8e75867, runs/mwl_partition_rebuild.rst). Every stage now estimates wires from a layer table measured on the routed partition, which meets the RC correlation target; the wave and completion registers are fenced under the outer pins; the clock tree and the ECO rounds split clock leaves over 50 and 55 ps at SS; slew is repaired 10% inside its limit before detailed routing. The top's fabric-clock logic is fenced beside its west pins (doc/plan.rst, Floorplan). The rebuilt partition routed with no violations, and signed on its routed database without ECO rounds it passes clock slew at every corner, DRC, LVS, IR and the benches, and misses setup by 17.0 ps, hold by 21.3 ps at FF on one bank's write data (its SRAM clock source, chosen better since), 104 slew pins and 10 scan port buffers, which the ECO rounds repair. Its first ECO round repaired them but its router sat at 3 violations for sixteen iterations and was stopped, so the ECO stage now routes in attempts, each in a session of its own (runs/mwl_partition_rebuild.rst). The top has not been rebuilt on these changes, and its ECO round, whose router stalls on kept wires in the spine, has a proposed fix that has not been run (runs/eco_rounds.rst).
+The top has not been rebuilt on the present flow. A trial on the partition views of the first pass, taken to detailed route and extraction outside make, read setup +340.1 ps, hold -18.7 ps at SS and -15.7 ps at FF after routing where global route had read +10.4 ps, and 21 slew pins (runs/mwl_top_trial.rst); the top now repairs hold to 30 ps, and global route repairs slew again on its final routes. Its ECO round, with every net routed again, has not been run.
 
-Every open item is in `signoff/pending` with its figure. The hand-off set (`make handoff`) and its read-back (`make check-handoff`) run on the databases of the last sign-off runs, and every read-back figure equals sign-off's (runs/handoff_readback.rst). Release 1.0 is not cut: it comes from a `make signoff` run that signs both levels off.
+Every open item is in `signoff/pending` with its figure. The hand-off set (`make handoff`) and its read-back (`make check-handoff`) have run on the databases of the earlier sign-off runs (partition of 1a7bde1, top of db89301), and every read-back figure equals sign-off's (runs/handoff_readback.rst); they have not run on the build of 3798f6a. Release 1.0 is not cut: it comes from a `make signoff` run that signs both levels off.
 
 **RTL freeze:** the RTL of both levels is frozen at commit cb3d7bb (runs/rtl_freeze.rst). A paced task needs 16G waves for eight waves per cycle, one record cycle more than the 8(2G - 1) of the first plan (see the review table, R4).
 
