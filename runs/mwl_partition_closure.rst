@@ -32,7 +32,9 @@ first ECO round     extracted: setup +15.5 ps, hold -3.9 ps (SS and FF loaded); 
 
 The first ECO round's route: attempt 1 stopped in its second iteration with DRT-1231 on ``u_payload.buffer0[472]``/SI, a flop beside the round's new cells; attempt 2 took up the 5,906 nets, its own and the five of that pin's cells, and routed clean after 17 iterations (25,606, 4,844, 3,764, 1,431, 907, 679, 600, 430, 376, 160, 100, 23, 14, 18, 11, 11, 0). The attempts converge here; the one that failed cost about 10 minutes.
 
-The second ECO round read setup +5.9 ps and hold +6.7 ps on the first round's extraction, split one leaf (56.1 ps at SS), inserted 9 buffers in 8 nets for slew and 30 hold buffers, and took up 2,003 nets. Its first attempt stopped on DRT-1231 as well; its second went from 12,498 violations to 1 by its 16th iteration and stayed at 1.
+The second ECO round read setup +5.9 ps and hold +6.7 ps on the first round's extraction, split one leaf (56.1 ps at SS), inserted 9 buffers in 8 nets for slew and 30 hold buffers, and took up 2,003 nets. Its first attempt stopped on DRT-1231 as well (2,155 nets listed next); its second went from 12,498 violations to 1 by its 16th iteration and stayed at 1 to its 24th; its third took up the 2 nets of that violation and routed clean after six iterations (70, 13, 7, 3, 3, 0). The round took 3,770 s.
+
+Wall time of ``make views`` from global route (20:17 to 23:21): 184 minutes at 12 threads, of which the two ECO rounds took 125. With synthesis to the clock tree (572 s in the make of ``d9d1979``), the partition takes about 3 h 15 min from its sources to its views.
 
 Sign-off of the first ECO round
 -------------------------------
@@ -50,8 +52,23 @@ Setup +5.9 ps at SS, hold +1.3 ps at FF in both modes, clock slew 52.1 ps at wor
 
 The slew misses are the round's own: the 23 pins sit on three nets, each an ``OR4x1`` driving nine, nine and five loads (``_11992_`` from ``_26058_``, ``_12156_`` from ``_26222_``, ``_12125_`` from ``_26191_``). On the routed database before the round, ``_26358_/C1`` read 224 ps at SS and ``_26595_/A2`` 260 ps, inside the repair's margin of 288 ps. The round took these nets up among the 5,901 around its new cells, and the router gave them longer wires: 433 and 355 ps. The second round, on the first round's extraction, found 8 nets over the margin and buffered them (9 buffers); that these three are among them is not checked here. A weak driver with many loads sits close to its limit whenever its net is routed again, so an ECO round that reroutes thousands of nets can push such nets over: the flow repairs them only in the next round, on their new wires.
 
+Sign-off of the second ECO round
+--------------------------------
+
+``make views`` then finished the second round's database (finish and the three timing views, one corner a session), and ``signoff run signoff/mwl_partition.toml -j 14 --record`` judged it in the project checkout at ``3798f6a`` beside the locked limits (9 min):
+
+::
+
+    SIGNOFF OPEN mwl_partition (not signed off): 27 passed; open: electrical
+    fail slew/func/SS: 5 pins over; worst _26192_/C2 0.4373 ns (at most 0.32), _27190_/A2 0.4346 ns (at most 0.32)
+    fail slew/shift/SS: 5 pins over; the same pins
+
+Setup +14.0 ps at SS, hold +2.3 ps at FF in both modes, clock slew 48.1 ps at worst, clock skew 71.6 ps, port skew 41.3 ps, DRC 0, router violations 0, LVS, equivalence, crossings, gate-level simulation, coverage, mutants (100% and 95%), IR drop 0.39%, power 36.91 mW at TT, 30,199 placed cells, 5,444.8 um2 of cells, 415,597 um of wire. Slew at TT now passes. The five pins at SS are the loads of one net, ``_12125_``, which ``_26191_`` (``OR4x1``) drives to five loads, one of them a slew buffer from global route (``load_slew5185``); it read 0.428 ns after the first round, and the second round, whose repair buffered 8 other nets, left it. Why that repair passed it over is not yet read from its log.
+
+``make check-stage-wns`` on this build against this run: placement +21.4, clock tree +36.7 and global route +30.7 ps against +14.0 ps, worst 22.7 ps off: PASS. ``runs/signoff.csv`` holds this run's figures (written by ``--record``).
+
 Open
 ----
 
-- The second round's route and its sign-off run (``make views`` at ``3798f6a`` had not finished it when this record was written).
+- One net over its slew limit at SS after both rounds (``_12125_``, five pins, worst 0.437 ns), so the partition is OPEN, not signed off.
 - Weak drivers with many loads: repairing them with more margin before routing, or sizing them up, so that a rerouted net stays inside its limit, is not yet in the flow.

@@ -12,9 +12,9 @@ Figures at SS rest on the SRAMs' typical-only Liberty, so they are estimates. Ea
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition setup | 1.25 ns at SS, 5% OCV | WNS +5.9 ps after the first ECO round, sign-off's figure (not a pass: slew) | `signoff run signoff/mwl_partition.toml`, build of 3798f6a, runs/mwl_partition_closure.rst |
+| partition setup | 1.25 ns at SS, 5% OCV | WNS +14.0 ps after both ECO rounds, sign-off's figure (run OPEN on slew) | `signoff run signoff/mwl_partition.toml`, build of 3798f6a, runs/mwl_partition_closure.rst |
 | top setup | 1.25 ns at SS, 5% OCV | WNS +24.6 ps after routing, sign-off's figure | `signoff run signoff/mwl_top.toml`, build of db89301, runs/mwl_top_signoff.rst |
-| hold in every mode at SS and FF | met after routing | partition +1.3 ps at FF, both modes (build of 3798f6a, first ECO round); top -7.0 ps at FF on one tracker scan path, both modes (build of db89301) | runs/mwl_partition_closure.rst, runs/mwl_top_signoff.rst |
+| hold in every mode at SS and FF | met after routing | partition +2.3 ps at FF, both modes (build of 3798f6a, both ECO rounds); top -7.0 ps at FF on one tracker scan path, both modes (build of db89301) | runs/mwl_partition_closure.rst, runs/mwl_top_signoff.rst |
 | partition size | about 24,000 cells, TASKS 32 to 64 | 23,425 cells synthesized at TASKS = 32, 24,557 placed | runs/tasks_sizing.rst; build of 8e75867, runs/mwl_partition_rebuild.rst |
 | partition outline | 53% starting utilization | 149.472 x 135.000 um die (20,178.72 um2), core 149.472 x 132.840 um, 52.9% at the floorplan; fixed at RTL freeze and locked | runs/rtl_freeze.rst |
 | top outline | two rows of four, channels at most 12 um | 656.208 x 340.200 um die (223,241.96 um2), core 654.048 x 339.120 um, channels 11.664 um, spine 59.4 um; fixed at RTL freeze and locked | runs/mwl_top_place.rst, runs/rtl_freeze.rst |
@@ -25,11 +25,11 @@ Figures at SS rest on the SRAMs' typical-only Liberty, so they are estimates. Ea
 | idle power | at most 15% of full load | 0.0560 (idle 4.274 mW, full load 76.311 mW) | `make check-power-ratio` on the sign-off netlists of 1a7bde1 and db89301 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.54% VDD, 0.44% VSS; top 0.245% VDD, 0.281% VSS | runs/mwl_partition_eco.rst, runs/mwl_top_signoff.rst |
 | RC correlation | M2 to M6 within 10% of OpenRCX on the routed partition | met: worst M4 C +1.8%, every layer's resistance equal | `make check-rc`, routed partition of 8e75867, runs/rc_correlation.rst |
-| stage WNS | placement, clock tree and global route within 50 ps of signed-off WNS | build of 3798f6a: +21.4, +36.7 and +30.7 ps against +5.9 ps on its first ECO round's sign-off run, worst 30.8 ps off; `make check-stage-wns` passes on it | runs/mwl_partition_closure.rst |
+| stage WNS | placement, clock tree and global route within 50 ps of signed-off WNS | build of 3798f6a: +21.4, +36.7 and +30.7 ps against +14.0 ps in its sign-off run, worst 22.7 ps off; `make check-stage-wns` passes on it | runs/mwl_partition_closure.rst |
 
 ## Status
 
-**Neither level is signed off.** The partition was rebuilt from synthesis on the present flow (commit 3798f6a, runs/mwl_partition_closure.rst). Its first ECO round's database, finished and judged on its own, passes 26 checks, among them setup (+5.9 ps at SS), hold (+1.3 ps at FF), clock slew (52.1 ps), DRC, LVS, IR, equivalence, gate-level simulation, coverage and mutants; it misses slew on 23 pins at SS and 3 at TT, on three OR4x1 nets that the round routed again with longer wires. The second ECO round, which buffers those nets, was still routing when this was written, and has no sign-off run. The last full sign-off run of the top is that of the build of db89301: it passes 21 checks and misses hold at FF by 7.0 ps on one tracker scan path, clock slew on three pins (63.5 ps at TT), 184 slew pins and the levels check.
+**Neither level is signed off.** The partition was rebuilt from synthesis on the present flow (commit 3798f6a, runs/mwl_partition_closure.rst, about 3 h 15 min to its views at 12 threads). Its sign-off run after both ECO rounds (`signoff run signoff/mwl_partition.toml -j 14 --record`) is OPEN: 27 checks pass, among them setup (+14.0 ps at SS), hold (+2.3 ps at FF), clock slew (48.1 ps), DRC, LVS, IR (0.39%), equivalence, gate-level simulation, coverage and mutants; slew misses on 5 pins at SS, the loads of one OR4x1 net that the ECO rounds routed again. The last full sign-off run of the top is that of the build of db89301: it passes 21 checks and misses hold at FF by 7.0 ps on one tracker scan path, clock slew on three pins (63.5 ps at TT), 184 slew pins and the levels check.
 
 The top has not been rebuilt on the present flow. A trial on the partition views of the first pass, taken to detailed route and extraction outside make, read setup +340.1 ps, hold -18.7 ps at SS and -15.7 ps at FF after routing where global route had read +10.4 ps, and 21 slew pins (runs/mwl_top_trial.rst); the top now repairs hold to 30 ps, and global route repairs slew again on its final routes. Its ECO round, with every net routed again, has not been run.
 
