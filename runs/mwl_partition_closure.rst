@@ -63,7 +63,7 @@ Sign-off of the second ECO round
     fail slew/func/SS: 5 pins over; worst _26192_/C2 0.4373 ns (at most 0.32), _27190_/A2 0.4346 ns (at most 0.32)
     fail slew/shift/SS: 5 pins over; the same pins
 
-Setup +14.0 ps at SS, hold +2.3 ps at FF in both modes, clock slew 48.1 ps at worst, clock skew 71.6 ps, port skew 41.3 ps, DRC 0, router violations 0, LVS, equivalence, crossings, gate-level simulation, coverage, mutants (100% and 95%), IR drop 0.39%, power 36.91 mW at TT, 30,199 placed cells, 5,444.8 um2 of cells, 415,597 um of wire. Slew at TT now passes. The five pins at SS are the loads of one net, ``_12125_``, which ``_26191_`` (``OR4x1``) drives to five loads, one of them a slew buffer from global route (``load_slew5185``); it read 0.428 ns after the first round, and the second round, whose repair buffered 8 other nets, left it. Why that repair passed it over is not yet read from its log.
+Setup +14.0 ps at SS, hold +2.3 ps at FF in both modes, clock slew 48.1 ps at worst, clock skew 71.6 ps, port skew 41.3 ps, DRC 0, router violations 0, LVS, equivalence, crossings, gate-level simulation, coverage, mutants (100% and 95%), IR drop 0.39%, power 36.91 mW at TT, 30,199 placed cells, 5,444.8 um2 of cells, 415,597 um of wire. Slew at TT now passes. The five pins at SS are the loads of one net, ``_12125_``, which ``_26191_`` (``OR4x1``) drives to five loads, one of them a slew buffer from global route (``load_slew5185``); it read 0.428 ns after the first round, and the second round, whose repair buffered 8 other nets, left it. A probe after the run (the first round's database and extraction in an OpenROAD session of its own, outside make, SS alone and SS with FF) ran the round's ``repair_design`` again: it found the same 8 nets, inserted 9 buffers and left ``_12125_`` at 427.7 ps, although its driver pin ``_26191_/Y`` itself reads 412.8 ps against 320 ps, with 29.6 fF of wire on five loads that lie within 24 x 11 um; ``OR4x2`` is in the library and not barred. Why the repair neither buffers nor sizes up that driver is not yet known.
 
 ``make check-stage-wns`` on this build against this run: placement +21.4, clock tree +36.7 and global route +30.7 ps against +14.0 ps, worst 22.7 ps off: PASS. ``runs/signoff.csv`` holds this run's figures (written by ``--record``).
 
