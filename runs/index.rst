@@ -40,6 +40,7 @@ d9d1979  mwl_partition  32     ECO round (stopped)    +15.5   n/a      -56.3    
 3798f6a  mwl_partition  32     global route           +30.7   0        -7.2           0         not run  30,010  slew repaired again on final routes: 7 nets
 3798f6a  mwl_partition  32     first ECO, sign-off    +5.9    0        +1.3 (FF)      0         0        30,159  sign-off: clocks (stale row), 23 slew pins SS
 3798f6a  mwl_partition  32     second ECO, sign-off   +14.0   0        +2.3 (FF)      0         0        30,199  sign-off OPEN, 27 passed: 5 slew pins at SS, one net
+f34707f  mwl_top        32     clock tree             -41.0   -84.0    +30            not run   not run  40,484  hold margin 30 ps: 10,425 hold buffers; taken back
 =======  =============  =====  =====================  ======  =======  =============  ========  =======  ======  ====================================================
 
 The two ECO rows of this pass stopped before a routed result, so their WNS (the repair's estimate on partly new wires) is given as n/a, and DRC is the router's count of violations when it was stopped (runs/eco_rounds.rst). Rows marked trial ran on scripts that were changed before they were committed, and are kept for their diagnosis. The top's trial global route of this pass ran on the partition's views from before its ECO round, without the completion port buffers; its worst path, ``cpl2_valid`` into partition 2 (-88.4 ps), hung the partition pin on a chain down to the spine and back, which the port buffers in the edge strip now avoid. Its trial detailed route stalled at about 180 violations on M5 and M6 from the fifth iteration and was stopped. The top's trial clock tree ran on partition views written from the partition's global route. Its worst path, ``rr_ready`` through a 32-bit carry chain into the release count (-147.3 ps), led to the RTL change of the tracker that counts the registered handshake.

@@ -24,6 +24,6 @@ The trial's global route was then routed in detail on the flow of commit ``d9d19
 - Slew at SS: 21 pins over 0.32 ns, worst ``_23068_/B`` at 448 ps.
 - The SPEF reader left the scan port buffers unannotated (``scan_in[0]_port_buffer10880`` and the rest): global route named them after the bus port with its brackets. Commit ``3798f6a`` and later name them without brackets.
 
-What followed from it: the top repairs hold to 30 ps (``flow/blocks/mwl_top/clock.tcl``), global route repairs slew once more on its final routes (``flow/lib/groute.tcl``), and the scan port buffers lose their brackets.
+What followed from it: global route repairs slew once more on its final routes (``flow/lib/groute.tcl``), and the scan port buffers lose their brackets. A hold margin of 30 ps at every stage of the top (``306ebf1``) was tried in ``make groute BLOCK=mwl_top`` at ``f34707f`` on the partition views of the build of ``3798f6a`` (12 threads): synthesis 27 s, floorplan 353 s, placement 689 s (WNS -93.3 ps, 27,749 cells), clock tree 755 s (WNS -41.0 ps, 40,484 cells: 6,691 hold endpoints within the margin and 10,425 hold buffers, against 1,239 at 10 ps in this trial). Registers were balanced to 777.8 ps and the partitions' registers sit at 822.2 ps. The run was stopped in global route and the margin taken back (``flow/blocks/mwl_top/clock.tcl``); the loss after global route is left to an ECO round or to a margin at global route alone.
 
 Not run: the ECO round with every net routed again, and sign-off. The figures rest on the old partition views, whose clock latency differs from what the rebuilt partition will give.

@@ -17,9 +17,9 @@ set clock(sram_buffer_delay) 15
 set clock(hold_buffer_percent) 40
 
 # hold
-# The top repairs hold to 30 ps above zero rather than the flow's 10. A trial of the present flow on
-# partition views of the first pass (outside make, global route of commit 84b8b38, detailed route at
-# 6 threads) read hold +10.4 ps at SS at the end of global route and -18.7 ps once routed and
-# extracted, on u_intake.entry0[48] to tq_data_west[45] (65 endpoints at SS, 31 at FF): the top's
-# tree, about 600 ps deep, moved 29 ps between the two. Setup had 340 ps to spare there.
-set margin(hold) 30
+# The top repairs hold to the flow's 10 ps. A trial of the present flow on partition views of the first
+# pass read hold +10.4 ps at SS at the end of global route and -18.7 ps once routed and extracted
+# (runs/mwl_top_trial.rst). A margin of 30 ps at every stage was tried on the partition views of
+# 3798f6a: the clock tree stage then found 6,691 endpoints within it and inserted 10,425 hold buffers
+# (1,239 at 10 ps in the trial) and its setup WNS fell to -41.0 ps, so the loss after global route
+# is left to an ECO round or to a margin at global route alone.
