@@ -31,7 +31,7 @@ Figures at SS rest on the SRAMs' typical-only Liberty, so they are estimates. Ea
 
 **Neither level is signed off.** The partition was rebuilt from synthesis on the present flow (commit 3798f6a, runs/mwl_partition_closure.rst, about 3 h 15 min to its views at 12 threads). Its sign-off run after both ECO rounds (`signoff run signoff/mwl_partition.toml -j 14 --record`) is OPEN: 27 checks pass, among them setup (+14.0 ps at SS), hold (+2.3 ps at FF), clock slew (48.1 ps), DRC, LVS, IR (0.39%), equivalence, gate-level simulation, coverage and mutants; slew misses on 5 pins at SS, the loads of one OR4x1 net that the ECO rounds routed again. The last full sign-off run of the top is that of the build of db89301: it passes 21 checks and misses hold at FF by 7.0 ps on one tracker scan path, clock slew on three pins (63.5 ps at TT), 184 slew pins and the levels check.
 
-The top has not been rebuilt on the present flow. A trial on the partition views of the first pass, taken to detailed route and extraction outside make, read setup +340.1 ps, hold -18.7 ps at SS and -15.7 ps at FF after routing where global route had read +10.4 ps, and 21 slew pins (runs/mwl_top_trial.rst); the top now repairs hold to 30 ps, and global route repairs slew again on its final routes. Its ECO round, with every net routed again, has not been run.
+The top has not been rebuilt on the present flow. A trial on the partition views of the first pass, taken to detailed route and extraction outside make, read setup +340.1 ps, hold -18.7 ps at SS and -15.7 ps at FF after routing where global route had read +10.4 ps, and 21 slew pins (runs/mwl_top_trial.rst); global route now repairs slew again on its final routes; a hold margin of 30 ps at every stage of the top cost 10,425 hold buffers and 41 ps of setup at its clock tree and was taken back. Its ECO round, with every net routed again, has not been run.
 
 Every open item is in `signoff/pending` with its figure. The hand-off set (`make handoff`) and its read-back (`make check-handoff`) have run on the databases of the earlier sign-off runs (partition of 1a7bde1, top of db89301), and every read-back figure equals sign-off's (runs/handoff_readback.rst); they have not run on the build of 3798f6a. Release 1.0 is not cut: it comes from a `make signoff` run that signs both levels off.
 
