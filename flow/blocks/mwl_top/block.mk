@@ -18,7 +18,6 @@ $(BUILD)/mwl_top/mwl_top.sources.toml: $(BUILD)/mwl_top/floorplan.odb flow/block
 bumps: $(BUILD)/mwl_top/mwl_top.sources.toml
 	cp $< signoff/mwl_top.sources.toml
 
-# The top is finished from its routed database until an ECO round routes clean there. A trial round on
-# the routed top of the build of db89301 stopped at 1,626 router violations on kept wires in the spine
-# (runs/eco_rounds.rst); its rounds now route every net again (eco_route_all), which has not yet run.
-FINISH_STAGE := routed
+# The top finishes from its second ECO round, as the partition does. Its rounds route every net again
+# from its guides (block(eco_route_all)), since a round that took up only the changed nets and their
+# neighbours stopped at 1,626 router violations on kept wires in the spine (runs/eco_rounds.rst).

@@ -1,11 +1,15 @@
 # estimates before the tree
-# The partition trunk from the north pin to the farthest root gate is about 450 um of buffered M5,
-# so each partition's clock pin is expected near 180 ps at SS. Behind its root gate, a partition's
-# registers sit about 420 ps inside the pin, and the top's own registers are delayed at their root
-# to land with them near 600 ps. The sram_lead entry applies to every hard macro's clock pin, which
-# at this level means the partitions.
-set clock(latency) 600
-set clock(sram_lead) 420
+# The placement estimate puts the top's registers at clock(latency) and each partition's clock pin
+# clock(sram_lead) ahead of them; the partition's view adds its own insertion delay behind the pin.
+# In the top's clock-tree stage of make groute BLOCK=mwl_top at f34707f, on the partition views of
+# 3798f6a (insertion 217.4 ps to 364.0 ps at SS, mean 290.7 ps), the partitions' registers sat at
+# 822.2 ps and the top's registers were brought to 821.4 ps, so the pins arrive near 531 ps. The
+# earlier plan of 600 ps and a lead of 420 ps put the pins at 180 ps, which with the partition's
+# 290 ps behind them placed its registers 130 ps ahead of the top's: placement read that skew as
+# setup loss on every path into a partition (placement WNS -93.3 ps there, clock tree -41.0 ps).
+# The sram_lead entry applies to every hard macro's clock pin, which at this level means the partitions.
+set clock(latency) 820
+set clock(sram_lead) 290
 set clock(gate_lead) 90
 
 # tree
