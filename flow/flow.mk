@@ -106,7 +106,7 @@ route: $(BLOCK_DIR)/routed.odb
 # repair of the routed block on its extracted parasitics, in two rounds, each a stage of its own
 # Extraction runs in a session of its own, since it rewrites the wires that it reads. The second
 # round repairs what the first one's new wires left, which it could only estimate.
-ECO_INPUTS = flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/clock_leaves.tcl flow/lib/extract.tcl flow/lib/parasitics.tcl flow/lib/clock.tcl $(COMMON_TCL) $(call block_files,clock eco) $(SDC_FILES) $(TECH_FILE)
+ECO_INPUTS = flow/lib/eco.tcl flow/lib/slew_drivers.tcl flow/lib/eco_route.tcl flow/lib/clock_leaves.tcl flow/lib/extract.tcl flow/lib/parasitics.tcl flow/lib/clock.tcl $(COMMON_TCL) $(call block_files,clock eco) $(SDC_FILES) $(TECH_FILE)
 $(eval $(call content_stamp,$(STAMPS)/eco1.sha,$(BLOCK_DIR)/routed.odb $(ECO_INPUTS)))
 $(BLOCK_DIR)/eco1.odb: $(STAMPS)/eco1.sha
 	$(call run_stage,eco_extract,EXTRACT_DB=$(BLOCK_DIR)/routed.odb EXTRACT_SPEF=$(BLOCK_DIR)/routed.spef $(OPENROAD) flow/lib/extract.tcl)

@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
 source flow/lib/clock_leaves.tcl
+source flow/lib/slew_drivers.tcl
 
 # One ECO round on a routed block, on its extracted parasitics: edits with the old wires in place,
 # the cells that the round leaves alone locked while the new and resized ones are legalized, and new
@@ -94,6 +95,8 @@ if {[file exists $flow(blocks_dir)/eco.tcl]} {
 
 # repair on extracted parasitics; nets that the round makes or changes are estimated
 repair_design -slew_margin $margin(slew) -cap_margin $margin(slew)
+# drivers that the repair leaves with a pin over the limit less its margin are sized up
+size_up_slew_drivers $margin(slew)
 repair_timing -setup -setup_margin $margin(route) -skip_gate_cloning
 unset_case_analysis [get_ports $block(test_enable)]
 repair_timing -hold -hold_margin $margin(hold) -allow_setup_violations -max_buffer_percent $clock(hold_buffer_percent)
