@@ -67,8 +67,13 @@ Setup +14.0 ps at SS, hold +2.3 ps at FF in both modes, clock slew 48.1 ps at wo
 
 ``make check-stage-wns`` on this build against this run: placement +21.4, clock tree +36.7 and global route +30.7 ps against +14.0 ps, worst 22.7 ps off: PASS. ``runs/signoff.csv`` holds this run's figures (written by ``--record``).
 
+Drivers that the repair passes over
+-----------------------------------
+
+A second probe on the same database and extraction (SS and FF loaded, outside make) listed every signal net with an input pin over the limit less the repair's 10% margin (288 ps): six before ``repair_design``, three after it, all on ``OR4x1`` drivers: ``_26058_`` (349.2 ps at ``_26721_/A2``), ``_26191_`` (427.7 ps at ``_26192_/C2``) and ``_26222_`` (312.6 ps at ``_26785_/A2``). Sizing each of them up to ``OR4x2`` (the next larger cell of the same function and threshold voltage) left no net over 288 ps, and ``_26192_/C2`` read 243.2 ps. Each pass over the nets took 6 s. Why ``repair_design`` does not size these drivers up itself was not found; the flow now does it after the repair in each ECO round (``flow/lib/slew_drivers.tcl``, commit ``ed18322``), and the partition was rebuilt from its first ECO round at that commit.
+
 Open
 ----
 
 - One net over its slew limit at SS after both rounds (``_12125_``, five pins, worst 0.437 ns), so the partition is OPEN, not signed off.
-- Weak drivers with many loads: repairing them with more margin before routing, or sizing them up, so that a rerouted net stays inside its limit, is not yet in the flow.
+- Weak drivers with many loads are sized up only in the ECO rounds; global route does not yet do so before routing.

@@ -28,7 +28,7 @@ The ECO stage repairs the routed block on its extracted parasitics. Extraction r
 
 1. reads the database with the extracted SPEF at SS and FF, and notes every net's pins and every cell's place;
 2. buffers ports that meet anything but one buffer (a port joined only to a hard block's pin is left to that block);
-3. splits clock leaves whose worst register pin reads over the ECO's leaf slew target, runs the block's own edits (hook `eco.tcl`), then `repair_design` with the slew margin, setup repair and hold repair (the test enables free for hold);
+3. splits clock leaves whose worst register pin reads over the ECO's leaf slew target, runs the block's own edits (hook `eco.tcl`), then `repair_design` with the slew margin, a size-up of every driver that still has a pin over the limit less that margin (`lib/slew_drivers.tcl`: next larger cell of the same function and threshold voltage, until none is over), setup repair and hold repair (the test enables free for hold);
 4. locks every cell that the round left alone and legalizes only the new and resized ones;
 5. lists every net whose pins changed, and every net of a cell within a micron of a changed cell (every net, where the block sets `eco_route_all`), and writes the database;
 6. routes in attempts, each in a session of its own (`lib/eco_route.tcl`): an attempt takes up the listed nets and runs the detailed router for at most 24 iterations. Where the router stops on a pin without an access point (DRT-1231), the nets of every cell on that pin's net are listed for the next attempt; where it ends with violations, the nets that they name are. A second router call in the same session would keep the router's own copy of the design and never see wires taken up between the calls.
