@@ -72,8 +72,27 @@ Drivers that the repair passes over
 
 A second probe on the same database and extraction (SS and FF loaded, outside make) listed every signal net with an input pin over the limit less the repair's 10% margin (288 ps): six before ``repair_design``, three after it, all on ``OR4x1`` drivers: ``_26058_`` (349.2 ps at ``_26721_/A2``), ``_26191_`` (427.7 ps at ``_26192_/C2``) and ``_26222_`` (312.6 ps at ``_26785_/A2``). Sizing each of them up to ``OR4x2`` (the next larger cell of the same function and threshold voltage) left no net over 288 ps, and ``_26192_/C2`` read 243.2 ps. Each pass over the nets took 6 s. Why ``repair_design`` does not size these drivers up itself was not found; the flow now does it after the repair in each ECO round (``flow/lib/slew_drivers.tcl``, commit ``ed18322``), and the partition was rebuilt from its first ECO round at that commit.
 
+Rebuild from the first ECO round with the driver size-up
+--------------------------------------------------------
+
+``make views BLOCK=mwl_partition`` at ``ed18322`` reran both ECO rounds on the routed database of the build of ``3798f6a`` (00:43 to 03:25, 12 threads, beside the top's build at 12 threads):
+
+- First round, 5,941 s: extracted setup +15.5 ps, hold -3.9 ps (SS and FF loaded); 30 slew nets (42 buffers); the size-up found 7 nets over 288 ps, all ``OR3x1`` drivers of slew buffers from global route (worst ``wire5178/A`` 335.7 ps), sized them to ``OR3x2`` and then found none; 100 hold buffers for 133 endpoints; 6,105 nets routed again in four attempts (DRT-1231 on ``u_payload.buffer0[472]/SI``, 25 iterations with 4 nets left, DRT-1231 on ``u_slot_table.entry[15].count[8]/SE``, then clean after 10 iterations on 166 nets).
+- Second round, 2,856 s: extracted setup +0.7 ps, hold +7.6 ps; one leaf split (56.2 ps); 10 slew nets (10 buffers); the size-up found 4 nets over 288 ps, sized the three ``OR4x1`` drivers that the first round's new wires had lengthened (``_26058_`` 352.4 ps, ``_26191_`` 425.2 ps on ``_12125_``, ``_26222_`` 310.9 ps) to ``OR4x2`` and left one, a slew buffer (``load_slew1949``) with no larger size at 291.1 ps on a scan-enable pin, under the 320 ps limit; 20 hold buffers for 23 endpoints; 1,995 nets routed again, clean in one attempt (20 iterations).
+- Finish 83 s (flow report at SS: WNS +19.2 ps, 30,190 cells), views 2 min 15 s.
+
+Sign-off of that build: ``signoff run signoff/mwl_partition.toml -j 7 --record`` in the project checkout at ``1b502a3``, beside the locked limits, 15 min:
+
+::
+
+    SIGNOFF PASS mwl_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +19.2 ps at SS (``u_payload.front_first`` to ``u_payload.read_addr[1]``), hold +1.6 ps, slew 0 pins over (worst ``_35272_/B`` 0.289 ns at SS), capacitance 0 over, clock slew 47.4 ps at TT, clock skew 71.8 ps, port skew 40.4 ps, DRC 0 on 258 rules, LVS, equivalence, crossings, gate-level simulation, coverage 100% lines (380) and branches (183), mutants 30 of 30 and 19 of 20, IR drop 0.39% VDD and 0.38% VSS, power 36.91 mW at TT, 415,650 um of wire. The run before it, on the same build (``-j 7 --record``), failed only on the pending row of the slew miss that the build had closed; the row was removed (``1b502a3``).
+
+The project's own checks on this build (``make ... BLOCK=mwl_partition`` at ``1b502a3``): scan shift PASS (8 chains, 7,747 flops) and its bad case fails; reset-x PASS and its bad case fails; SLVT 6.35% of 30,190 cells PASS and its bad case fails; channels PASS and its bad case fails; floorplan PASS and its bad case fails; RC correlation on this build's routed database PASS (worst M4 C +2.0%, ``runs/rc_correlation.rst``) and its bad case fails; stage WNS PASS against this run (placement +21.4, clock tree +36.7, global route +30.7 ps against +19.2 ps, worst 17.5 ps off) and its bad case fails.
+
 Open
 ----
 
-- One net over its slew limit at SS after both rounds (``_12125_``, five pins, worst 0.437 ns), so the partition is OPEN, not signed off.
-- Weak drivers with many loads are sized up only in the ECO rounds; global route does not yet do so before routing.
+- The partition is signed off on its own; the top has not yet been rebuilt on its views (see ``runs/mwl_top_trial.rst``), so the levels check at the top has not read this run.
+- Weak drivers with many loads are sized up only in the ECO rounds; global route does not yet do so before routing. The first round still took 99 minutes, most of it in four routing attempts.
