@@ -84,3 +84,22 @@ Not checked
 - Slew, capacitance, fanout, clock slew, pulse width and the port-skew window are sign-off's and were not repeated. The read-back had recovery, removal and clock-gating checks on.
 - No other timer than OpenROAD's read the set. The checksums in ``SHA256SUMS`` were verified by hand (``sha256sum -c``), not by the read-back.
 - Figures that rest on the SRAM models, which are typical only, are estimates.
+
+Partition of the build of ed18322
+---------------------------------
+
+``make handoff BLOCK=mwl_partition`` at ``1b502a3`` wrote the partition's set from the database that the SIGNOFF PASS run judged (``final.odb`` SHA-256 ``61ad99f5fb71...``, ``final.gds`` ``fea3346b7209...``; runs/mwl_partition_closure.rst), and ``scripts/handoff/readback.py --levels mwl_partition`` (the partition half of ``make check-handoff``, 2 threads) read it back: ``PASS handoff_readback 6 sessions on mwl_partition``. Every figure equals the sign-off run's worst path at the same mode and corner:
+
+=====  ======  =========  =========  ===============  =============  ===========  =====================
+mode   corner  setup WNS  hold WNS   timed endpoints  unconstrained  unannotated  sign-off setup, hold
+                ps         ps                                                     ps
+=====  ======  =========  =========  ===============  =============  ===========  =====================
+func   SS      +19.2      +9.5       17,394           0              0            +19.2, +9.5
+func   TT      +146.7     +8.3       17,394           0              0            +146.7, +8.3
+func   FF      +199.9     +1.6       17,394           0              0            +199.9, +1.6
+shift  SS      +7049.5    +9.5       17,394           0              0            +7049.5, +9.5
+shift  TT      +7146.7    +8.3       17,394           0              0            +7146.7, +8.3
+shift  FF      +7199.9    +1.6       17,394           0              0            +7199.9, +1.6
+=====  ======  =========  =========  ===============  =============  ===========  =====================
+
+Setup and hold TNS are 0 in every session. The top's half has not run on this partition: the top of this partition's views is not yet built.

@@ -26,4 +26,30 @@ The trial's global route was then routed in detail on the flow of commit ``d9d19
 
 What followed from it: global route repairs slew once more on its final routes (``flow/lib/groute.tcl``), and the scan port buffers lose their brackets. A hold margin of 30 ps at every stage of the top (``306ebf1``) was tried in ``make groute BLOCK=mwl_top`` at ``f34707f`` on the partition views of the build of ``3798f6a`` (12 threads): synthesis 27 s, floorplan 353 s, placement 689 s (WNS -93.3 ps, 27,749 cells), clock tree 755 s (WNS -41.0 ps, 40,484 cells: 6,691 hold endpoints within the margin and 10,425 hold buffers, against 1,239 at 10 ps in this trial). Registers were balanced to 777.8 ps and the partitions' registers sit at 822.2 ps. The run was stopped in global route and the margin taken back (``flow/blocks/mwl_top/clock.tcl``); the loss after global route is left to an ECO round or to a margin at global route alone.
 
-Not run: the ECO round with every net routed again, and sign-off. The figures rest on the old partition views, whose clock latency differs from what the rebuilt partition will give.
+Not run in that trial: the ECO round with every net routed again, and sign-off. The figures rest on the old partition views, whose clock latency differs from what the rebuilt partition will give.
+
+Full build of the top through both ECO rounds, on the partition views of ``3798f6a``
+------------------------------------------------------------------------------------
+
+``make finish BLOCK=mwl_top`` at ``4331431`` in a checkout of its own, with a build folder that held copies of the partition's build of ``3798f6a`` (its views and GDS; its stamps current, so make did not rebuild it) and of the top's synthesis and floorplan, 12 threads, beside the partition's ECO rebuild at 12 threads (00:40 to 03:24). This commit gives the top its clock estimate from the measured tree (registers at 820 ps, partition pins 290 ps ahead of them, where 600 and 420 ps had put the partitions' registers 130 ps ahead of the top's) and finishes the top from its second ECO round, each round routing every net again.
+
+===================  ========  ============================================================================
+stage                time      result
+===================  ========  ============================================================================
+placement            508 s     WNS +30.8 ps (was -93.3 ps at ``f34707f`` with the old estimate), 27,708 cells
+clock tree           554 s     WNS +17.3 ps, 1,306 hold buffers, 31,324 cells; top registers brought to 821.4 ps beside the partitions' 821.3 ps
+global route         1,713 s   WNS -12.1 ps (``cpl7_credit`` into ``u_gates.cpl_credit_q[7]``, captured 80 ps before the port's mean arrival), hold -8.0 ps at FF on a tracker scan path, overflow 0; the second slew pass left 6 pins
+detailed route       1,563 s   0 violations after 7 iterations (16,077, 2,695, 2,133, 99, 4, 4, 0)
+first ECO round      2,634 s   extracted setup -11.1 ps, hold -49.6 ps; ``test_mode`` buffered, 9 leaves split, 73 slew buffers, 787 hold buffers for 275 endpoints; 36,255 nets routed again, clean in one attempt
+second ECO round     1,994 s   extracted setup -11.2 ps, hold +3.0 ps; 2 leaves split, 13 slew buffers, 26 hold buffers; 36,296 nets, clean in one attempt
+finish               114 s     flow report at SS WNS +11.6 ps, 33,057 cells
+===================  ========  ============================================================================
+
+About 2 h 31 min from placement to GDS. ``signoff run signoff/mwl_top.toml -j 7`` in that checkout (not recorded: the partition views are not those of the signed-off partition; the partition's run of ``3798f6a`` was copied beside it for the levels check):
+
+- slack: setup +9.2 ps at SS; hold passes in func mode (+3.0 ps at FF) and misses in shift mode, -4.1 ps at TT and -5.8 ps at FF from ``scan_in[5]`` to ``u_partition0/scan_in[5]`` (10 endpoints at FF). The ECO rounds time the functional constraints only, which hold every scan port constant, so they never repaired these paths.
+- electrical: 5 slew pins at SS (worst ``scan_in_49__port_buffer11042/Y`` 0.392 ns, ``test_mode_port_buffer3628/A`` 0.338 ns) and 92.23 fF against 92.16 on the ``scan_in[49]`` buffer in shift mode; against 184 slew pins at the last top sign-off (``db89301``). The scan port nets are constant in the rounds' constraints for the same reason.
+- clocks: clock slew passes (it failed at ``db89301``); port skew 75.5 ps at SS against 62.5 (``u_intake.entry1[32]`` at 603.2 ps, mean of the port registers 678.6 ps; 122 of 972 port registers over). The tree balanced the registers on placement estimates to 821 ps. A probe on this build's final database and extraction at SS (outside make, each register's clock arrival by module) found the intake's two entry banks early: ``u_intake.entry0`` (99 registers) at 652.1 to 695.7 ps, mean 657.3, and ``u_intake.entry1`` (99) at 641.5 to 681.4 ps, mean 648.0, against means of 715.6 to 750.4 ps for every other group of top registers (``u_tracker`` 4,743 registers, mean 726.1; ``u_steer`` 357, 733.4); the partitions' clock pins read 388.1 to 435.3 ps. The balance on placement estimates therefore misjudges the intake's branches by about 80 ps; balancing again on routed or extracted parasitics is the fix to try next, not yet made.
+- passed: lock, size, structure, placement, design, equivalence, crossings, grid, parasitics, corners, bench, macros, coverage, power, LVS, routing, gate-level simulation, RTL, exceptions, constrained, SDC, IR, mutants.
+
+What followed: the top's ECO hook (``flow/blocks/mwl_top/eco.tcl``, ``1b502a3``) times the scan ports as shift mode does and lifts their case analysis ahead of the repair. In a probe on this build's second-round database and extraction it gave the same -5.78 ps at ``u_partition0/scan_in[5]`` as sign-off, and ``repair_design`` after it took the ``scan_in[49]`` buffer from 392.2 ps to 269.0 ps, leaving one slew pin. The top was then rebuilt from synthesis on the signed-off partition's views (``make finish BLOCK=mwl_top`` at ``1b502a3``).

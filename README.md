@@ -12,28 +12,28 @@ Figures at SS rest on the SRAMs' typical-only Liberty, so they are estimates. Ea
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition setup | 1.25 ns at SS, 5% OCV | WNS +14.0 ps after both ECO rounds, sign-off's figure (run OPEN on slew) | `signoff run signoff/mwl_partition.toml`, build of 3798f6a, runs/mwl_partition_closure.rst |
-| top setup | 1.25 ns at SS, 5% OCV | WNS +24.6 ps after routing, sign-off's figure | `signoff run signoff/mwl_top.toml`, build of db89301, runs/mwl_top_signoff.rst |
-| hold in every mode at SS and FF | met after routing | partition +2.3 ps at FF, both modes (build of 3798f6a, both ECO rounds); top -7.0 ps at FF on one tracker scan path, both modes (build of db89301) | runs/mwl_partition_closure.rst, runs/mwl_top_signoff.rst |
+| partition setup | 1.25 ns at SS, 5% OCV | WNS +19.2 ps after both ECO rounds, sign-off's figure; SIGNOFF PASS | `signoff run signoff/mwl_partition.toml -j 7 --record`, build of ed18322, runs/mwl_partition_closure.rst |
+| top setup | 1.25 ns at SS, 5% OCV | WNS +9.2 ps after both ECO rounds, sign-off's timing report (run OPEN, not recorded; on the partition views of 3798f6a) | `signoff run signoff/mwl_top.toml -j 7`, build of 4331431, runs/mwl_top_trial.rst |
+| hold in every mode at SS and FF | met after routing | partition +1.6 ps, every mode and corner (build of ed18322); top +3.0 ps at FF in func mode, -5.8 ps at FF in shift mode from `scan_in[5]` into partition 0 (build of 4331431) | runs/mwl_partition_closure.rst, runs/mwl_top_trial.rst |
 | partition size | about 24,000 cells, TASKS 32 to 64 | 23,425 cells synthesized at TASKS = 32, 24,557 placed | runs/tasks_sizing.rst; build of 8e75867, runs/mwl_partition_rebuild.rst |
 | partition outline | 53% starting utilization | 149.472 x 135.000 um die (20,178.72 um2), core 149.472 x 132.840 um, 52.9% at the floorplan; fixed at RTL freeze and locked | runs/rtl_freeze.rst |
 | top outline | two rows of four, channels at most 12 um | 656.208 x 340.200 um die (223,241.96 um2), core 654.048 x 339.120 um, channels 11.664 um, spine 59.4 um; fixed at RTL freeze and locked | runs/mwl_top_place.rst, runs/rtl_freeze.rst |
 | first-wave latency | at most 10 cycles | 8 cycles (`bench_first_wave_cycles`) | `signoff run signoff/mwl_partition.toml --only lock,design,bench,mutants`, commit d1dca32 |
 | throughput | at least 7,990 waves per 1,000 cycles | 8,000 (`bench_waves_per_kcycle`) | `signoff run signoff/mwl_top.toml --only lock,design,bench,mutants`, commit d1dca32 |
 | mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 19 of 20; top 29 of 30 and 19 of 20; the survivors are listed with their reasons in doc/verification.rst | the same two runs, and every CI run |
-| SLVT share | at most 25% of cells | 6.42% partition, 5.24% top, final databases | `make check-slvt`, builds of 1a7bde1 and db89301 |
+| SLVT share | at most 25% of cells | 6.35% partition (build of ed18322), 5.24% top (build of db89301), final databases | `make check-slvt` |
 | idle power | at most 15% of full load | 0.0560 (idle 4.274 mW, full load 76.311 mW) | `make check-power-ratio` on the sign-off netlists of 1a7bde1 and db89301 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.54% VDD, 0.44% VSS; top 0.245% VDD, 0.281% VSS | runs/mwl_partition_eco.rst, runs/mwl_top_signoff.rst |
-| RC correlation | M2 to M6 within 10% of OpenRCX on the routed partition | met: worst M4 C +1.8%, every layer's resistance equal | `make check-rc`, routed partition of 8e75867, runs/rc_correlation.rst |
-| stage WNS | placement, clock tree and global route within 50 ps of signed-off WNS | build of 3798f6a: +21.4, +36.7 and +30.7 ps against +14.0 ps in its sign-off run, worst 22.7 ps off; `make check-stage-wns` passes on it | runs/mwl_partition_closure.rst |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.39% VDD, 0.38% VSS (build of ed18322); top 0.245% VDD, 0.281% VSS (build of db89301) | runs/mwl_partition_closure.rst, runs/mwl_top_signoff.rst |
+| RC correlation | M2 to M6 within 10% of OpenRCX on the routed partition | met: worst M4 C +2.0%, every layer's resistance equal | `make check-rc`, routed partition of the build of ed18322, runs/rc_correlation.rst |
+| stage WNS | placement, clock tree and global route within 50 ps of signed-off WNS | partition, build of ed18322: +21.4, +36.7 and +30.7 ps against +19.2 ps in its PASS run, worst 17.5 ps off; `make check-stage-wns` passes; the top is not yet checked | runs/mwl_partition_closure.rst |
 
 ## Status
 
-**Neither level is signed off.** The partition was rebuilt from synthesis on the present flow (commit 3798f6a, runs/mwl_partition_closure.rst, about 3 h 15 min to its views at 12 threads). Its sign-off run after both ECO rounds (`signoff run signoff/mwl_partition.toml -j 14 --record`) is OPEN: 27 checks pass, among them setup (+14.0 ps at SS), hold (+2.3 ps at FF), clock slew (48.1 ps), DRC, LVS, IR (0.39%), equivalence, gate-level simulation, coverage and mutants; slew misses on 5 pins at SS, the loads of one OR4x1 net that the ECO rounds routed again. The last full sign-off run of the top is that of the build of db89301: it passes 21 checks and misses hold at FF by 7.0 ps on one tracker scan path, clock slew on three pins (63.5 ps at TT), 184 slew pins and the levels check.
+**The partition is signed off; the top is not.** The partition's build of commit ed18322 (synthesis to routing from the build of 3798f6a, both ECO rounds rerun with the drivers that the repair leaves over the slew limit sized up) gives SIGNOFF PASS with 28 checks passed (`signoff run signoff/mwl_partition.toml -j 7 --record` at 1b502a3): setup +19.2 ps at SS, hold +1.6 ps, no slew pin over (worst 0.289 ns), clock slew 47.4 ps, DRC 0, LVS, IR 0.39%, equivalence, gate-level simulation, coverage and mutants (runs/mwl_partition_closure.rst). The project's own partition checks pass on that build, each with its bad case failing: scan shift, reset-x, SLVT share, channels, floorplan, RC correlation and stage WNS.
 
-The top has not been rebuilt on the present flow. A trial on the partition views of the first pass, taken to detailed route and extraction outside make, read setup +340.1 ps, hold -18.7 ps at SS and -15.7 ps at FF after routing where global route had read +10.4 ps, and 21 slew pins (runs/mwl_top_trial.rst); global route now repairs slew again on its final routes; a hold margin of 30 ps at every stage of the top cost 10,425 hold buffers and 41 ps of setup at its clock tree and was taken back. Its ECO round, with every net routed again, has not been run.
+The top was built through both of its ECO rounds on the present flow (commit 4331431, about 2 h 31 min from placement at 12 threads), but on the partition views of 3798f6a, not on the signed-off partition's. Its sign-off run (not recorded) is OPEN: setup +9.2 ps, clock slew passes and the slew misses fell from 184 pins to 5, but hold misses in shift mode by 5.8 ps at FF on the scan inputs that pass straight into the partitions, 5 slew pins remain on scan and test port buffers, and port skew reads 75.5 ps against 62.5 at SS (runs/mwl_top_trial.rst). The ECO rounds now time the top's scan ports as shift mode does (flow/blocks/mwl_top/eco.tcl); port skew is not yet diagnosed. The top is being rebuilt on the signed-off partition's views; until that build is signed off, its last recorded run is the one of db89301.
 
-Every open item is in `signoff/pending` with its figure. The hand-off set (`make handoff`) and its read-back (`make check-handoff`) have run on the databases of the earlier sign-off runs (partition of 1a7bde1, top of db89301), and every read-back figure equals sign-off's (runs/handoff_readback.rst); they have not run on the build of 3798f6a. Release 1.0 is not cut: it comes from a `make signoff` run that signs both levels off.
+Every open item is in `signoff/pending` with its figure. The hand-off set (`make handoff`) and its read-back (`make check-handoff`) have run on both levels of the earlier sign-off runs (partition of 1a7bde1, top of db89301), where every read-back figure equals sign-off's (runs/handoff_readback.rst), and on the partition of ed18322. Release 1.0 is not cut: it comes from a `make signoff` run that signs both levels off, which has not been run; the partition alone takes about 3 h 15 min to its views and the top about 2 h 40 min on them, so the whole run does not yet fit in six hours.
 
 **RTL freeze:** the RTL of both levels is frozen at commit cb3d7bb (runs/rtl_freeze.rst). A paced task needs 16G waves for eight waves per cycle, one record cycle more than the 8(2G - 1) of the first plan (see the review table, R4).
 
