@@ -26,3 +26,100 @@ foreach {direction ports} [list input $scan_inputs output $scan_outputs] {
   }
 }
 puts "eco: [llength $scan_inputs] scan inputs and [llength $scan_outputs] outputs timed as in shift mode"
+
+# clock balance on extracted parasitics
+# The tree balances the registers on placement estimates (flow/blocks/mwl_top/tree.tcl). On the top of
+# 4331431, once routed and extracted, the intake's two entry banks (198 registers) read means of 657.3
+# and 648.0 ps at SS against 715.6 to 750.4 ps for every other group, and sign-off's port skew read
+# 75.5 ps against 62.5 (runs/mwl_top_trial.rst). Each leaf whose registers all arrive more than 20 ps
+# before the median register is delayed here by a chain of clock buffers, enough to bring its latest
+# register to the median at the tree's 25 ps a buffer: ahead of its driver where the driver feeds
+# only those registers, and on a branch of their own where it also feeds other buffers or gates,
+# whose registers a delay ahead of the driver would delay too. (In a probe on the second round's
+# database of that top, a delay ahead of every such driver brought the intake's banks to means of
+# 725.2 and 715.2 ps but pushed registers behind shared drivers up to 792.1 ps. With the branches,
+# 94 leaves took 159 buffers, and every group of top registers lay between 698.1 and 760.4 ps, the
+# new nets estimated from their pins alone.) The round's hold and setup
+# repair then see the new arrivals, and the next round measures them again on its own extraction.
+proc eco_leaf_registers {} {
+  global tech block
+  set leaves [dict create]
+  set pins [dict create]
+  foreach pin [all_registers -clock_pins -clock [get_clocks $block(clock_port)]] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $tech(clock_gate)} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set net [[$inst findITerm CLK] getNet]
+    if {![string is double -strict $arrival] || $net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $tech(clock_buffers)} {
+      dict lappend leaves [$driver getInst] $arrival
+      dict lappend pins [$driver getInst] [$inst findITerm CLK]
+    }
+  }
+  return [list $leaves $pins]
+}
+lassign [eco_leaf_registers] leaves leaf_pins
+set all_arrivals [lsort -real [concat {*}[dict values $leaves]]]
+set median [lindex $all_arrivals [expr {[llength $all_arrivals] / 2}]]
+set delayed 0
+set added 0
+proc eco_delay_chain {chip net count x y last_master} {
+  for {set k 0} {$k < $count} {incr k} {
+    set name eco_clk_balance_$::added
+    set master [expr {$k == $count - 1 ? $last_master : [lindex $::tech(clock_buffers) 0]}]
+    set buffer [odb::dbInst_create $chip [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $chip ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+    incr ::added
+  }
+  return $net
+}
+dict for {driver arrivals} $leaves {
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  if {$median - $latest <= 20} {
+    continue
+  }
+  set count [expr {int(round(($median - $latest) / 25.0))}]
+  set leaf_net [[$driver findITerm Y] getNet]
+  set loads 0
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == [llength $arrivals]} {
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    $input disconnect
+    lassign [$driver getLocation] x y
+    $input connect [eco_delay_chain $chip $net $count $x $y [lindex $tech(clock_buffers) 0]]
+  } else {
+    set registers [dict get $leaf_pins $driver]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+    }
+    set n [llength $registers]
+    set last [lindex $tech(clock_buffers) [expr {$n > 8 ? 2 : ($n > 3 ? 1 : 0)}]]
+    set branch [eco_delay_chain $chip $leaf_net $count [expr {round($sum_x / $n)}] [expr {round($sum_y / $n)}] $last]
+    foreach iterm $registers {
+      $iterm connect $branch
+    }
+  }
+  incr delayed
+}
+puts [format "eco: registers' median clock arrival %.1f ps; %d leaves delayed by %d buffers" $median $delayed $added]
