@@ -20,6 +20,8 @@ hand-off               ``make handoff`` and ``make check-handoff`` on the same t
 
 Neither level is signed off. The partition's sign-off run is open on clock slew (60.339 ps at TT on one pin, limit 60 ps) and on 19 pins over the slew limit at SS. The top's run fails hold at FF by 7.0 ps on one tracker scan path, clock slew on 3 pins and 184 slew pins, and it came before the partition's run on its current GDS. The pending list of sign-off holds these misses with their figures.
 
+Since then the partition of the build of commit ``ed18322`` has been signed off on its own (SIGNOFF PASS: setup +19.2 ps at SS, hold +1.6 ps, IR drop 0.39% on VDD and 0.38% on VSS; record: Partition closure build), and its hand-off set has been written and read back (record: Hand-off read-back). A top on that partition's views has not yet been signed off, so every figure of this document stays that of the pair above, which belong together, until it is.
+
 Hand-off files
 --------------
 
