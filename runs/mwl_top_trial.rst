@@ -50,6 +50,10 @@ About 2 h 31 min from placement to GDS. ``signoff run signoff/mwl_top.toml -j 7`
 - slack: setup +9.2 ps at SS; hold passes in func mode (+3.0 ps at FF) and misses in shift mode, -4.1 ps at TT and -5.8 ps at FF from ``scan_in[5]`` to ``u_partition0/scan_in[5]`` (10 endpoints at FF). The ECO rounds time the functional constraints only, which hold every scan port constant, so they never repaired these paths.
 - electrical: 5 slew pins at SS (worst ``scan_in_49__port_buffer11042/Y`` 0.392 ns, ``test_mode_port_buffer3628/A`` 0.338 ns) and 92.23 fF against 92.16 on the ``scan_in[49]`` buffer in shift mode; against 184 slew pins at the last top sign-off (``db89301``). The scan port nets are constant in the rounds' constraints for the same reason.
 - clocks: clock slew passes (it failed at ``db89301``); port skew 75.5 ps at SS against 62.5 (``u_intake.entry1[32]`` at 603.2 ps, mean of the port registers 678.6 ps; 122 of 972 port registers over). The tree balanced the registers on placement estimates to 821 ps. A probe on this build's final database and extraction at SS (outside make, each register's clock arrival by module) found the intake's two entry banks early: ``u_intake.entry0`` (99 registers) at 652.1 to 695.7 ps, mean 657.3, and ``u_intake.entry1`` (99) at 641.5 to 681.4 ps, mean 648.0, against means of 715.6 to 750.4 ps for every other group of top registers (``u_tracker`` 4,743 registers, mean 726.1; ``u_steer`` 357, 733.4); the partitions' clock pins read 388.1 to 435.3 ps. The balance on placement estimates therefore misjudges the intake's branches by about 80 ps; balancing again on routed or extracted parasitics is the fix to try next, not yet made.
-- passed: lock, size, structure, placement, design, equivalence, crossings, grid, parasitics, corners, bench, macros, coverage, power, LVS, routing, gate-level simulation, RTL, exceptions, constrained, SDC, IR, mutants.
+- levels: open, since the partition run beside it (``3798f6a``) is OPEN.
+- record: cell area 6,580.1 um2 against the recorded 6,279.8 and power 302.8 mW against the recorded 7.36 mW (the recorded figures are those of the run of ``db89301``; this run was not recorded).
+- passed (26): lock, rebuilt, size, structure, placement, design, equivalence, crossings, grid, parasitics, corners, bench, macros, coverage, power, LVS, routing, gate-level simulation, RTL, exceptions, constrained, SDC, IR, mutants, goals and DRC (0 on the judged rules, 462 of 2,310 windows, 4,091 s).
+
+Verdict: ``SIGNOFF FAIL mwl_top (not signed off): 26 passed; failed: record; open: slack, clocks, electrical, levels``. The run took 73 minutes at ``-j 7``, most of it in DRC.
 
 What followed: the top's ECO hook (``flow/blocks/mwl_top/eco.tcl``, ``1b502a3``) times the scan ports as shift mode does and lifts their case analysis ahead of the repair. In a probe on this build's second-round database and extraction it gave the same -5.78 ps at ``u_partition0/scan_in[5]`` as sign-off, and ``repair_design`` after it took the ``scan_in[49]`` buffer from 392.2 ps to 269.0 ps, leaving one slew pin. The top was then rebuilt from synthesis on the signed-off partition's views (``make finish BLOCK=mwl_top`` at ``1b502a3``).
