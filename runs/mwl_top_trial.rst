@@ -57,3 +57,22 @@ About 2 h 31 min from placement to GDS. ``signoff run signoff/mwl_top.toml -j 7`
 Verdict: ``SIGNOFF FAIL mwl_top (not signed off): 26 passed; failed: record; open: slack, clocks, electrical, levels``. The run took 73 minutes at ``-j 7``, most of it in DRC.
 
 What followed: the top's ECO hook (``flow/blocks/mwl_top/eco.tcl``, ``1b502a3``) times the scan ports as shift mode does and lifts their case analysis ahead of the repair. In a probe on this build's second-round database and extraction it gave the same -5.78 ps at ``u_partition0/scan_in[5]`` as sign-off, and ``repair_design`` after it took the ``scan_in[49]`` buffer from 392.2 ps to 269.0 ps, leaving one slew pin. The top was then rebuilt from synthesis on the signed-off partition's views (``make finish BLOCK=mwl_top`` at ``1b502a3``).
+
+Top on the signed-off partition's views (build of ``02b4ce2``)
+---------------------------------------------------------------
+
+``make finish BLOCK=mwl_top`` in the project checkout from 03:42, 12 threads, on the views of the partition of ``ed18322`` (SIGNOFF PASS). The ECO hook with the clock balance was committed (``02b4ce2``) while the run was in global route, before the ECO stage's inputs were read, so the run is the build of ``02b4ce2``.
+
+===================  ========  ============================================================================
+stage                time      result
+===================  ========  ============================================================================
+synthesis            25 s
+floorplan            355 s
+placement            777 s     WNS +30.8 ps, 27,713 cells
+clock tree           536 s     WNS +17.3 ps, 1,300 hold buffers, 31,329 cells; top registers brought to 822.0 ps beside the partitions' 820.5 ps
+global route         1,858 s   WNS +30.0 ps, 261 hold buffers, overflow 0, 32,064 cells; the second slew pass left 5 pins
+detailed route       2,144 s   0 violations after 7 iterations (15,447, 2,563, 2,059, 93, 15, 13, 0)
+first ECO round      running   extracted setup +11.3 ps, hold -24.5 ps; ``test_mode`` buffered, 5 leaves split; scan ports timed as in shift mode; clock balance: median register 724.6 ps, 125 leaves delayed by 159 buffers; 76 slew buffers in 70 nets; 451 hold buffers for 235 endpoints; 35,995 nets to route again
+===================  ========  ============================================================================
+
+The driver size-up in that round found 1,289 nets over 288 ps, nearly all of them nets into the partitions' pins (``cfg_*``, ``pw_data[*]``, ``scan_in[*]``), sized 1,454 drivers up in four passes and left 1,278 nets over, since their slews are set by the wire: ``cfg_last_lanes[0]``, driven by an ``INVx8`` at (311, 185) um to the pins of four partitions up to 279 um away along x and y (152.4 fF, 51.0 fF of it wire), reads 1,495.7 ps at ``u_partition7/cfg_last_lanes[0]``. A probe on the routed database and its extraction (outside make) read the same 1,331 nets over 288 ps but only 21 pins over their limits (``sta::max_slew_violation_count``): the partition's timing views give their input pins no slew limit, so neither ``repair_design`` nor sign-off's slew check judges them, while the size-up counts every input pin against the cells' 320 ps. Sign-off times these paths through the views' input-slew tables, which the slews lie far beyond. Two fixes follow, neither yet made: the size-up should count only pins that carry a limit, and the partition's views should carry the 320 ps limit on their inputs, so that the top repairs these nets.
