@@ -31,7 +31,9 @@ Figures at SS rest on the SRAMs' typical-only Liberty, so they are estimates. Ea
 
 **The partition is signed off; the top is not.** The partition's build of commit ed18322 (synthesis to routing from the build of 3798f6a, both ECO rounds rerun with the drivers that the repair leaves over the slew limit sized up) gives SIGNOFF PASS with 28 checks passed (`signoff run signoff/mwl_partition.toml -j 7 --record` at 1b502a3): setup +19.2 ps at SS, hold +1.6 ps, no slew pin over (worst 0.289 ns), clock slew 47.4 ps, DRC 0, LVS, IR 0.39%, equivalence, gate-level simulation, coverage and mutants (runs/mwl_partition_closure.rst). The project's own partition checks pass on that build, each with its bad case failing: scan shift, reset-x, SLVT share, channels, floorplan, RC correlation and stage WNS.
 
-The top was built through both of its ECO rounds on the present flow (commit 4331431, about 2 h 31 min from placement at 12 threads), but on the partition views of 3798f6a, not on the signed-off partition's. Its sign-off run (not recorded) is OPEN: setup +9.2 ps, clock slew passes and the slew misses fell from 184 pins to 5, but hold misses in shift mode by 5.8 ps at FF on the scan inputs that pass straight into the partitions, 5 slew pins remain on scan and test port buffers, and port skew reads 75.5 ps against 62.5 at SS (runs/mwl_top_trial.rst). The ECO rounds now time the top's scan ports as shift mode does (flow/blocks/mwl_top/eco.tcl); port skew is not yet diagnosed. The top is being rebuilt on the signed-off partition's views; until that build is signed off, its last recorded run is the one of db89301.
+The top was built through both of its ECO rounds on the present flow (commit 4331431, about 2 h 31 min from placement at 12 threads), but on the partition views of 3798f6a, not on the signed-off partition's. Its sign-off run (not recorded) is OPEN: setup +9.2 ps, clock slew passes and the slew misses fell from 184 pins to 5, but hold misses in shift mode by 5.8 ps at FF on the scan inputs that pass straight into the partitions, 5 slew pins remain on scan and test port buffers, and port skew reads 75.5 ps against 62.5 at SS (runs/mwl_top_trial.rst). A probe on that build found the intake's two entry banks clocked about 80 ps before the other top registers once extracted. The top's ECO rounds now time its scan ports as shift mode does and balance the clock on extracted parasitics (flow/blocks/mwl_top/eco.tcl; in a probe every register group then lay within 698 to 760 ps).
+
+The top is being rebuilt on the signed-off partition's views (build of 02b4ce2): placement +30.8 ps, clock tree +17.3 ps, global route +30.0 ps, detailed route clean in 7 iterations; its first ECO round was running when this was written, and it has no sign-off run yet. Until it has, the top's last recorded run is the one of db89301. That build also showed that the partition's timing views give its input pins no slew limit, so that nets into the partitions reach 1.5 ns of slew at the top without any check judging them (runs/mwl_top_trial.rst); the views do not yet carry the limit.
 
 Every open item is in `signoff/pending` with its figure. The hand-off set (`make handoff`) and its read-back (`make check-handoff`) have run on both levels of the earlier sign-off runs (partition of 1a7bde1, top of db89301), where every read-back figure equals sign-off's (runs/handoff_readback.rst), and on the partition of ed18322. Release 1.0 is not cut: it comes from a `make signoff` run that signs both levels off, which has not been run; the partition alone takes about 3 h 15 min to its views and the top about 2 h 40 min on them, so the whole run does not yet fit in six hours.
 
