@@ -72,7 +72,8 @@ placement            777 s     WNS +30.8 ps, 27,713 cells
 clock tree           536 s     WNS +17.3 ps, 1,300 hold buffers, 31,329 cells; top registers brought to 822.0 ps beside the partitions' 820.5 ps
 global route         1,858 s   WNS +30.0 ps, 261 hold buffers, overflow 0, 32,064 cells; the second slew pass left 5 pins
 detailed route       2,144 s   0 violations after 7 iterations (15,447, 2,563, 2,059, 93, 15, 13, 0)
-first ECO round      running   extracted setup +11.3 ps, hold -24.5 ps; ``test_mode`` buffered, 5 leaves split; scan ports timed as in shift mode; clock balance: median register 724.6 ps, 125 leaves delayed by 159 buffers; 76 slew buffers in 70 nets; 451 hold buffers for 235 endpoints; 35,995 nets to route again
+first ECO round      2,300 s   extracted setup +11.3 ps, hold -24.5 ps; ``test_mode`` buffered, 5 leaves split; scan ports timed as in shift mode; clock balance: median register 724.6 ps, 125 leaves delayed by 159 buffers; 76 slew buffers in 70 nets; 451 hold buffers for 235 endpoints; 35,995 nets routed again, clean in one attempt
+second ECO round     running   extracted setup +20.0 ps, hold -19.2 ps (before its repair); one leaf split; clock balance: median 724.0 ps, no leaf more than 20 ps early; 18 slew buffers; 27 hold buffers for 23 endpoints; 36,041 nets to route again
 ===================  ========  ============================================================================
 
-The driver size-up in that round found 1,289 nets over 288 ps, nearly all of them nets into the partitions' pins (``cfg_*``, ``pw_data[*]``, ``scan_in[*]``), sized 1,454 drivers up in four passes and left 1,278 nets over, since their slews are set by the wire: ``cfg_last_lanes[0]``, driven by an ``INVx8`` at (311, 185) um to the pins of four partitions up to 279 um away along x and y (152.4 fF, 51.0 fF of it wire), reads 1,495.7 ps at ``u_partition7/cfg_last_lanes[0]``. A probe on the routed database and its extraction (outside make) read the same 1,331 nets over 288 ps but only 21 pins over their limits (``sta::max_slew_violation_count``): the partition's timing views give their input pins no slew limit, so neither ``repair_design`` nor sign-off's slew check judges them, while the size-up counts every input pin against the cells' 320 ps. Sign-off times these paths through the views' input-slew tables, which the slews lie far beyond. Two fixes follow, neither yet made: the size-up should count only pins that carry a limit, and the partition's views should carry the 320 ps limit on their inputs, so that the top repairs these nets.
+The driver size-up in the first round found 1,289 nets over 288 ps, nearly all of them nets into the partitions' pins (``cfg_*``, ``pw_data[*]``, ``scan_in[*]``), sized 1,454 drivers up in four passes and left 1,278 nets over, since their slews are set by the wire: ``cfg_last_lanes[0]``, driven by an ``INVx8`` at (311, 185) um to the pins of four partitions up to 279 um away along x and y (152.4 fF, 51.0 fF of it wire), reads 1,495.7 ps at ``u_partition7/cfg_last_lanes[0]``. A probe on the routed database and its extraction (outside make) read the same 1,331 nets over 288 ps but only 21 pins over their limits (``sta::max_slew_violation_count``): the partition's timing views give their input pins no slew limit, so neither ``repair_design`` nor sign-off's slew check judges them, while the size-up counts every input pin against the cells' 320 ps. Sign-off times these paths through the views' input-slew tables, which the slews lie far beyond. The second round's size-up found 1,292 such nets and sized 1,420 drivers up once more, to no effect on them. Two fixes follow, neither yet made: the size-up should count only pins that carry a limit, and the partition's views should carry the 320 ps limit on their inputs, so that the top repairs these nets.
