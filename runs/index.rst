@@ -47,6 +47,10 @@ ed18322  mwl_partition  32     second ECO, sign-off   +19.2   0        +1.6 (FF)
 4331431  mwl_top        32     global route           -12.1   -25.9    -8.0 (FF)      0         not run  32,146  cpl7_credit input; 6 slew pins left
 4331431  mwl_top        32     routed, extracted      -11.1   n/a      -49.6          0         0        32,146  7 router iterations, 1,563 s
 4331431  mwl_top        32     second ECO, sign-off   +11.6   0        -5.8 (FF)      0         0        33,057  OPEN: shift hold at scan_in[5], 5 slew pins
+02b4ce2  mwl_top        32     global placement       +30.8   0        not run        not run   not run  27,713  views of the signed-off partition ed18322
+02b4ce2  mwl_top        32     clock tree             +17.3   0        +10            not run   not run  31,329  1,300 hold buffers
+02b4ce2  mwl_top        32     global route           +30.0   0        +10            0         not run  32,064  261 hold buffers; 5 slew pins left
+02b4ce2  mwl_top        32     first ECO round        +20.0   n/a      -19.2          0         0        n/a     figures from the second round's extraction
 =======  =============  =====  =====================  ======  =======  =============  ========  =======  ======  ====================================================
 
 The two ECO rows of this pass stopped before a routed result, so their WNS (the repair's estimate on partly new wires) is given as n/a, and DRC is the router's count of violations when it was stopped (runs/eco_rounds.rst). Rows marked trial ran on scripts that were changed before they were committed, and are kept for their diagnosis. The top's trial global route of this pass ran on the partition's views from before its ECO round, without the completion port buffers; its worst path, ``cpl2_valid`` into partition 2 (-88.4 ps), hung the partition pin on a chain down to the spine and back, which the port buffers in the edge strip now avoid. Its trial detailed route stalled at about 180 violations on M5 and M6 from the fifth iteration and was stopped. The top's trial clock tree ran on partition views written from the partition's global route. Its worst path, ``rr_ready`` through a 32-bit carry chain into the release count (-147.3 ps), led to the RTL change of the tracker that counts the registered handshake.
