@@ -48,8 +48,8 @@ ed18322  mwl_partition  32     second ECO, sign-off   +19.2   0        +1.6 (FF)
 4331431  mwl_top        32     routed, extracted      -11.1   n/a      -49.6          0         0        32,146  7 router iterations, 1,563 s
 4331431  mwl_top        32     second ECO, sign-off   +11.6   0        -5.8 (FF)      0         0        33,057  OPEN: shift hold at scan_in[5], 5 slew pins
 02b4ce2  mwl_top        32     global placement       +30.8   0        not run        not run   not run  27,713  views of the signed-off partition ed18322
-02b4ce2  mwl_top        32     clock tree             +17.3   0        +10            not run   not run  31,329  1,300 hold buffers
-02b4ce2  mwl_top        32     global route           +30.0   0        +10            0         not run  32,064  261 hold buffers; 5 slew pins left
+02b4ce2  mwl_top        32     clock tree             +17.3   0        +4.8           not run   not run  31,329  1,300 hold buffers
+02b4ce2  mwl_top        32     global route           +30.0   0        -5.5           0         not run  32,064  261 hold buffers; 5 slew pins left
 02b4ce2  mwl_top        32     first ECO round        +20.0   n/a      -19.2          0         0        n/a     figures from the second round's extraction
 =======  =============  =====  =====================  ======  =======  =============  ========  =======  ======  ====================================================
 
