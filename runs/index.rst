@@ -43,7 +43,7 @@ d9d1979  mwl_partition  32     ECO round (stopped)    +15.5   n/a      -56.3    
 f34707f  mwl_top        32     clock tree             -41.0   -84.0    +30            not run   not run  40,484  hold margin 30 ps: 10,425 hold buffers; taken back
 ed18322  mwl_partition  32     second ECO, sign-off   +19.2   0        +1.6 (FF)      0         0        30,190  SIGNOFF PASS, 28 passed; drivers sized up in both rounds
 4331431  mwl_top        32     global placement       +30.8   0        not run        not run   not run  27,708  clock estimate 820/290 ps; old views of 3798f6a
-4331431  mwl_top        32     clock tree             +17.3   0        +10            not run   not run  31,324  1,306 hold buffers
+4331431  mwl_top        32     clock tree             +17.3   0        +5.0           not run   not run  31,324  1,306 hold buffers
 4331431  mwl_top        32     global route           -12.1   -25.9    -8.0 (FF)      0         not run  32,146  cpl7_credit input; 6 slew pins left
 4331431  mwl_top        32     routed, extracted      -11.1   n/a      -49.6          0         0        32,146  7 router iterations, 1,563 s
 4331431  mwl_top        32     second ECO, sign-off   +11.6   0        -5.8 (FF)      0         0        33,057  OPEN: shift hold at scan_in[5], 5 slew pins
