@@ -102,4 +102,4 @@ shift  TT      +7146.7    +8.3       17,394           0              0          
 shift  FF      +7199.9    +1.6       17,394           0              0            +7199.9, +1.6
 =====  ======  =========  =========  ===============  =============  ===========  =====================
 
-Setup and hold TNS are 0 in every session. The top's half has not run on this partition: the top of this partition's views is not yet built.
+Setup and hold TNS are 0 in every session. ``make check-handoff-bad`` on this set failed as it must: with the output delays of ``wave_valid`` left out of one SDC, the read-back found 1 unconstrained endpoint (``FAIL handoff_readback 1 of 1 sessions: mwl_partition func ss``). The top's half has not run on this partition: the top of this partition's views is not yet built.
