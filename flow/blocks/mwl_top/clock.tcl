@@ -27,3 +27,21 @@ set clock(hold_buffer_percent) 40
 # 3798f6a: the clock tree stage then found 6,691 endpoints within it and inserted 10,425 hold buffers
 # (1,239 at 10 ps in the trial) and its setup WNS fell to -41.0 ps, so the loss after global route
 # is left to an ECO round or to a margin at global route alone.
+
+# delay chains of clock buffers, as the tree's balance (tree.tcl) and the ECO rounds' (eco.tcl) build them
+# the chain's last buffer, sized for the register clock pins that it drives
+proc chain_last_buffer {loads} {
+  return [lindex $::tech(clock_buffers) [expr {$loads > 8 ? 2 : ($loads > 3 ? 1 : 0)}]]
+}
+
+# the mean location of the instances of a list of instance terminals, in database units
+proc iterm_centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}

@@ -105,17 +105,12 @@ dict for {driver arrivals} $leaves {
     $input connect [eco_delay_chain $chip $net $count $x $y [lindex $tech(clock_buffers) 0]]
   } else {
     set registers [dict get $leaf_pins $driver]
-    set sum_x 0.0
-    set sum_y 0.0
+    lassign [iterm_centroid $registers] x y
     foreach iterm $registers {
-      lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
       $iterm disconnect
     }
-    set n [llength $registers]
-    set last [lindex $tech(clock_buffers) [expr {$n > 8 ? 2 : ($n > 3 ? 1 : 0)}]]
-    set branch [eco_delay_chain $chip $leaf_net $count [expr {round($sum_x / $n)}] [expr {round($sum_y / $n)}] $last]
+    set last [chain_last_buffer [llength $registers]]
+    set branch [eco_delay_chain $chip $leaf_net $count [expr {round($x)}] [expr {round($y)}] $last]
     foreach iterm $registers {
       $iterm connect $branch
     }

@@ -258,8 +258,8 @@ proc subtree_need {net} {
 proc delay_chain {prefix count input {loads 1}} {
   for {set k 0} {$k < $count} {incr k} {
     set master [lindex $::tech(clock_buffers) 0]
-    if {$k == $count - 1 && $loads > 3} {
-      set master [lindex $::tech(clock_buffers) [expr {$loads > 8 ? 2 : 1}]]
+    if {$k == $count - 1} {
+      set master [chain_last_buffer $loads]
     }
     set input [trunk_buffer ${prefix}_$::delay_buffers $master {*}$::chain_location $input]
     incr ::delay_buffers
@@ -298,15 +298,8 @@ proc balance_net {net added} {
   set register_need [expr {$register_need - $added}]
   if {[llength $children] && [llength $registers] && $register_need >= 20} {
     set count [expr {int(round($register_need / $::delay_step))}]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $registers {
-      lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set ::chain_location [list [expr {$sum_x / [llength $registers] / $::units}] \
-      [expr {$sum_y / [llength $registers] / $::units}]]
+    lassign [iterm_centroid $registers] x y
+    set ::chain_location [list [expr {$x / $::units}] [expr {$y / $::units}]]
     foreach iterm $registers {
       $iterm disconnect
     }
