@@ -36,7 +36,7 @@ file                         content                                           w
                                                                                -bloat_occupied_layers``)
 ``NAME_CORNER.lib``          timing model at each corner                       the final database and its extraction, one corner a session,
                                                                                with the functional constraints, the test enables left free
-                                                                               and no driving cell on the inputs
+                                                                               and no driving cell on the inputs; pin limits added (below)
 ``NAME.v``, ``NAME_pg.v``    netlist, and netlist with supply connections      the final database
 ``NAME_CORNER.spef``         parasitics at each corner                         OpenRCX extraction of the final database
 ``NAME_MODE_CORNER.sdc``     constraints with plain port delays, for ``func``  the final database and its extraction at that corner, with the
@@ -173,6 +173,13 @@ test ports                                        clk     750 ps     2500 ps
 ================================================  ======  =========  =========
 
 Every ``-min`` delay of the partition is 0. The partition's budgets split each path that crosses its boundary between the two levels, as derived in the Timing budgets section of the Specification.
+
+Pin limits of the partition's timing model
+------------------------------------------
+
+``write_timing_model`` writes no limits on the model's pins, so the views step adds them after the model (``flow/lib/views.tcl``). Each input carries a ``max_transition``: the library's 320 ps less what the partition's own wire from that pin adds to the slew at its loads, measured on the final extraction at that corner with a 240 ps ramp at the pin. On the partition of the build of ``ed18322`` the limits run from 145 ps (``rst_n``, whose input buffer stands 137 um from its pin) to 319 ps, median 239 ps, over 645 inputs, at each corner (views step of the top's build of ``9c75ee2``). An input driven within its limit keeps every load inside the partition within the library's limit. Each output carries a ``max_capacitance`` of 92.16 fF, the largest load of its delay tables. The model's setup and hold constraints at the inputs are single values taken at a sharp edge, so an edge near its limit makes data later inside the partition than the model says; flat timing (below) reads the real edges.
+
+Views written before ``9c75ee2`` carried no such limits: on the top's build of ``02b4ce2``, after its first ECO round, 2,626 of the 5,160 partition input pins read over 320 ps at SS, up to 2.17 ns, and neither the flow's repair nor sign-off judged them.
 
 Timing on the partition's views and flat
 ----------------------------------------

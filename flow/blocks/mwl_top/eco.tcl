@@ -68,9 +68,17 @@ set all_arrivals [lsort -real [concat {*}[dict values $leaves]]]
 set median [lindex $all_arrivals [expr {[llength $all_arrivals] / 2}]]
 set delayed 0
 set added 0
+set balance_index 0
 proc eco_delay_chain {chip net count x y last_master} {
   for {set k 0} {$k < $count} {incr k} {
-    set name eco_clk_balance_$::added
+    # The second round finds the first round's names taken, and dbInst_create returns NULL on a
+    # name in use: the build of 9c75ee2 stopped there in its second round.
+    while {[$chip findInst eco_clk_balance_$::balance_index] ne "NULL"
+           || [$chip findNet eco_clk_balance_${::balance_index}_clk] ne "NULL"} {
+      incr ::balance_index
+    }
+    set name eco_clk_balance_$::balance_index
+    incr ::balance_index
     set master [expr {$k == $count - 1 ? $last_master : [lindex $::tech(clock_buffers) 0]}]
     set buffer [odb::dbInst_create $chip [[ord::get_db] findMaster $master] $name]
     set output [odb::dbNet_create $chip ${name}_clk]

@@ -17,7 +17,7 @@ Tcl scripts for OpenROAD and Yosys that take one block from RTL to GDS and hand-
 | `route` | `lib/route.tcl` | `groute.odb` | `routed.odb` | detailed route, antenna check |
 | `eco` | `lib/extract.tcl`, `lib/eco.tcl` | `routed.odb` | `eco1.odb`, `eco.odb` | two ECO rounds, each a stage of its own on the extraction of the database before it (see below) |
 | `finish` | `lib/finish.tcl`, `lib/stream.py` | `eco.odb` (or `FINISH_STAGE`) | `final.odb`, `.v`, `.def`, `.gds`, `.spef`, `.png` | SPEF-safe names, netlist, DEF, GDS of every wire segment, picture, extraction and a report at SS |
-| `views` | `lib/views.tcl` | `final.odb` (or `VIEW_STAGE`) | `views/NAME.lef`, `views/NAME_{ss,tt,ff}.lib` | abstract LEF and one timing view per corner, each in a session of its own |
+| `views` | `lib/views.tcl` | `final.odb` (or `VIEW_STAGE`) | `views/NAME.lef`, `views/NAME_{ss,tt,ff}.lib` | abstract LEF and one timing view per corner, each in a session of its own; each input of a view gets a `max_transition` (the library's limit less the block's own wire from the pin, measured at that corner) and each output a `max_capacitance` at its tables' largest load |
 | `handoff` | | the final set and the views | `handoff/` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 
 Placement, clock tree, global route and finish end with a report at SS in the functional mode (`lib/report.tcl`: `STAGE.rpt`, `STAGE_paths.rpt`); the ECO rounds print their slack before repair in their logs. The stage margins for setup and hold are in `lib/margins.tcl`.
