@@ -51,7 +51,7 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE tech synth floorplan place cts groute route eco finish views handoff check-floorplan check-floorplan-bad flow-cases flow-ci
+.PHONY: FORCE tech synth floorplan place cts groute route eco swap finish views handoff check-floorplan check-floorplan-bad flow-cases flow-ci
 FORCE:
 
 # technology set-up
@@ -118,6 +118,16 @@ $(BLOCK_DIR)/eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,eco2,ECO_DB=$(BLOCK_DIR)/eco1.odb ECO_SPEF=$(BLOCK_DIR)/eco1.spef ECO_OUT=$(BLOCK_DIR)/eco.odb $(OPENROAD) flow/lib/eco.tcl)
 
 eco: $(BLOCK_DIR)/eco.odb
+
+# setup paths that the last round's new wires left, closed by threshold-voltage swaps on the routed
+# database, which keep every wire (flow/lib/vt_swap.tcl); a block finishes from it with FINISH_STAGE = swap
+SWAP_INPUTS = flow/lib/vt_swap.tcl flow/lib/extract.tcl flow/lib/parasitics.tcl flow/lib/clock.tcl $(COMMON_TCL) $(call block_files,clock) $(SDC_FILES) $(TECH_FILE)
+$(eval $(call content_stamp,$(STAMPS)/swap.sha,$(BLOCK_DIR)/eco.odb $(SWAP_INPUTS)))
+$(BLOCK_DIR)/swap.odb: $(STAMPS)/swap.sha
+	$(call run_stage,swap_extract,EXTRACT_DB=$(BLOCK_DIR)/eco.odb EXTRACT_SPEF=$(BLOCK_DIR)/eco.spef $(OPENROAD) flow/lib/extract.tcl)
+	$(call run_stage,swap,SWAP_DB=$(BLOCK_DIR)/eco.odb SWAP_SPEF=$(BLOCK_DIR)/eco.spef SWAP_OUT=$(BLOCK_DIR)/swap.odb $(OPENROAD) flow/lib/vt_swap.tcl)
+
+swap: $(BLOCK_DIR)/swap.odb
 
 # netlist, DEF, GDS, then extraction
 # A block's rules may start it from the routed database (FINISH_STAGE = routed) and leave out the ECO.

@@ -73,7 +73,40 @@ clock tree           536 s     WNS +17.3 ps, 1,300 hold buffers, 31,329 cells; t
 global route         1,858 s   WNS +30.0 ps, 261 hold buffers, overflow 0, 32,064 cells; the second slew pass left 5 pins
 detailed route       2,144 s   0 violations after 7 iterations (15,447, 2,563, 2,059, 93, 15, 13, 0)
 first ECO round      2,300 s   extracted setup +11.3 ps, hold -24.5 ps; ``test_mode`` buffered, 5 leaves split; scan ports timed as in shift mode; clock balance: median register 724.6 ps, 125 leaves delayed by 159 buffers; 76 slew buffers in 70 nets; 451 hold buffers for 235 endpoints; 35,995 nets routed again, clean in one attempt
-second ECO round     running   extracted setup +20.0 ps, hold -19.2 ps (before its repair); one leaf split; clock balance: median 724.0 ps, no leaf more than 20 ps early; 18 slew buffers; 27 hold buffers for 23 endpoints; 36,041 nets to route again
+second ECO round     2,403 s   extracted setup +20.0 ps, hold -19.2 ps (before its repair); one leaf split; clock balance: median 724.0 ps, no leaf more than 20 ps early; 18 slew buffers; 27 hold buffers for 23 endpoints; 36,041 nets, clean in one attempt (run again from its start after the session that began it ended)
+finish               118 s     flow report at SS WNS +20.6 ps, 32,802 cells, 6,679.5 um2 of cells
 ===================  ========  ============================================================================
 
 The driver size-up in the first round found 1,289 nets over 288 ps, nearly all of them nets into the partitions' pins (``cfg_*``, ``pw_data[*]``, ``scan_in[*]``), sized 1,454 drivers up in four passes and left 1,278 nets over, since their slews are set by the wire: ``cfg_last_lanes[0]``, driven by an ``INVx8`` at (311, 185) um to the pins of four partitions up to 279 um away along x and y (152.4 fF, 51.0 fF of it wire), reads 1,495.7 ps at ``u_partition7/cfg_last_lanes[0]``. A probe on the routed database and its extraction (outside make) read the same 1,331 nets over 288 ps but only 21 pins over their limits (``sta::max_slew_violation_count``): the partition's timing views give their input pins no slew limit, so neither ``repair_design`` nor sign-off's slew check judges them, while the size-up counts every input pin against the cells' 320 ps. Sign-off times these paths through the views' input-slew tables, which the slews lie far beyond. The second round's size-up found 1,292 such nets and sized 1,420 drivers up once more, to no effect on them. Two fixes follow, neither yet made: the size-up should count only pins that carry a limit, and the partition's views should carry the 320 ps limit on their inputs, so that the top repairs these nets.
+
+``signoff run signoff/mwl_top.toml -j 3 --record`` in the project checkout at ``72313bc`` (build of ``02b4ce2``, 142 minutes, DRC 8,504 s of them): ``SIGNOFF FAIL mwl_top: 26 passed; failed: slack, clocks, levels; open: electrical``.
+
+- slack, clocks and levels failed only on their pending rows, which named misses of the top of ``4331431`` that this build no longer has ("nothing fails under the pending row: remove the row"). Setup +7.5 ps at SS (``ti_task_valid`` to a clock gate's enable), hold +9.3 ps at FF and +16.2 ps at SS, in both modes: the shift-mode hold at ``scan_in[5]`` is gone. Port skew 20.4 ps at SS (75.5 ps on the top of ``4331431``), 23.0 ps at FF, against 62.5 ps; clock slew 47.5 ps at TT. The levels check read the partition's PASS run.
+- electrical: 1 pin over the slew limit at SS in both modes, ``scan_out_12__port_buffer11073/Y`` at 0.3213 ns against 0.32 ns (5 pins on the top of ``4331431``). The second round's repair saw that net below 288 ps; its new wires took it over.
+- passed: IR drop 0.95% on VSS and 0.84% on VDD (limit 2%), DRC (258 rules, 0 markers), LVS, equivalence, crossings, gate-level simulation, coverage, mutants (survivors 6 and 96, as listed in the verification plan), power 302.9 mW at TT with each partition at its own run's 36.91 mW.
+- record: 14 figures written to ``runs/signoff.csv`` (cell area 6,679.5 um2, setup 7.461 ps, hold 9.283 ps).
+
+``make check-flat-timing`` on the data of this run and the partition's PASS run (11.6 minutes): fails in func mode at SS, setup -24.3 ps from ``ti_task_valid`` into the same clock gate's enable (9 endpoints, -66.3 ps in all). The flat check counts the port budgets from the mean over every register, the partitions' included; its reference register, in partition 2, arrives at 756.8 ps, about 20 ps later than the mean of the top's own registers that sign-off uses, and the budget moves by that much. Hold +16.2 ps at SS and +9.3 ps at FF, setup +142.5 ps at FF, shift mode +322.8 ps at SS; every driver annotated.
+
+The nets into the partitions were not judged by this run: the partition's timing views gave their inputs no slew limit. A probe on the first round's database and extraction (outside make) read 2,626 of the 5,160 partition input pins over 320 ps at SS and 134 over 1 ns, up to 2.17 ns at ``u_partition3/scan_in[1]``; ``u_partition3/pw_data[484]`` read 1.65 ns at the end of a ``BUFx24`` net with 61 fF of wire to the pins of four partitions. Sign-off's worst slew was 0.3213 ns because no pin on those nets carried a limit.
+
+Top on partition views with pin limits (build of ``cbf840e``)
+--------------------------------------------------------------
+
+The views step now writes a ``max_transition`` on each input of a partition view (the library's 320 ps less the partition's own wire from the pin, measured at each corner on the final extraction: 145 ps for ``rst_n`` to 319 ps, median 239 ps) and a ``max_capacitance`` of 92.16 fF, the top of the model's load tables, on each output (``flow/lib/views.tcl``, integration notes, Pin limits of the partition's timing model). ``make finish BLOCK=mwl_top`` in a checkout of ``9c75ee2`` of its own (the ECO rounds ran again at ``cbf840e``, whose other stage inputs are the same), with a build folder that holds a copy of the signed-off partition's build, from 06:47, 12 threads; the partition's views were written again (four sessions, 3 minutes), and the top from synthesis:
+
+===================  ========  ============================================================================
+stage                time      result
+===================  ========  ============================================================================
+synthesis            32 s
+floorplan            318 s
+placement            725 s     WNS +30.8 ps, 31,145 cells (27,713 with the old views), 6,932.6 um2 of cells (5,944.4); repair_design found 2,265 slew and 213 capacitance violations and inserted 9,476 buffers in 2,279 nets (6,043 in 2,192 nets with the old views)
+clock tree           510 s     WNS +3.2 ps (a clock gate's enable from ``u_intake.read_ptr``), 1,063 hold buffers for 535 endpoints, 34,494 cells
+global route         1,804 s   WNS +31.1 ps, hold -3.7 ps at FF on a tracker scan path, overflow 0, 278 hold buffers, 35,260 cells; the second slew pass left 3 pins
+detailed route       1,734 s   0 violations after 8 iterations (16,291, 2,645, 2,134, 95, 12, 8, 8, 0)
+first ECO round      2,164 s   extracted setup -16.3 ps, hold -14.3 ps before its repair; ``test_mode`` buffered, 4 leaves split; clock balance: median 732.0 ps, 44 leaves delayed by 59 buffers; 50 slew buffers in 41 nets, 5 drivers sized up (12 nets over 288 ps, against 1,289 with the old views); 251 hold buffers for 160 endpoints; 38,867 nets routed again, clean in one attempt
+===================  ========  ============================================================================
+
+The second round stopped in the ECO hook: the clock balance named its delay buffers ``eco_clk_balance_N`` from 0 in each round, the second round met the first round's names, and ``odb::dbInst_create`` returned NULL. The buffers now take the next free name (``cbf840e``); the first round, whose hook changed, ran again from its start (09:04) with the same result, and the second round after it.
+
+The second round read setup -35.2 ps at SS on the first round's extraction: ``core_rst_n`` into ``u_steer.launch_done_q[3]``'s synchronous reset, through a chain of 15 repeaters that placement's repair built to hold the partitions' ``rst_n`` pins within 145 ps, then an ``INVx8`` and four ``BUFx24`` stages of 112 to 146 ps each on long wires; the capture register's clock arrived 634.8 ps (early corner) against 748.2 ps at the launch. The 145 ps limit on ``rst_n`` comes from the partition's input buffer standing 137 um from its pin; placing the partition's input buffers at their pins would lift it, and needs the partition rebuilt from placement.

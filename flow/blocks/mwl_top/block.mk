@@ -21,3 +21,7 @@ bumps: $(BUILD)/mwl_top/mwl_top.sources.toml
 # The top finishes from its second ECO round, as the partition does. Its rounds route every net again
 # from its guides (block(eco_route_all)), since a round that took up only the changed nets and their
 # neighbours stopped at 1,626 router violations on kept wires in the spine (runs/eco_rounds.rst).
+# It then closes the setup paths that the second round's new wires left by threshold-voltage swaps on
+# the routed database (flow/lib/vt_swap.tcl): on the top of cbf840e the second round read +23.3 ps on
+# its estimates and -10.6 ps once routed and extracted, on one path.
+FINISH_STAGE = swap
