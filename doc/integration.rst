@@ -20,7 +20,7 @@ hand-off               ``make handoff`` and ``make check-handoff`` on the same t
 
 Neither level is signed off. The partition's sign-off run is open on clock slew (60.339 ps at TT on one pin, limit 60 ps) and on 19 pins over the slew limit at SS. The top's run fails hold at FF by 7.0 ps on one tracker scan path, clock slew on 3 pins and 184 slew pins, and it came before the partition's run on its current GDS. The pending list of sign-off holds these misses with their figures.
 
-Since then the partition of the build of commit ``ed18322`` has been signed off on its own (SIGNOFF PASS: setup +19.2 ps at SS, hold +1.6 ps, IR drop 0.39% on VDD and 0.38% on VSS; record: Partition closure build), and its hand-off set has been written and read back (record: Hand-off read-back). A top on that partition's views has not yet been signed off, so every figure of this document stays that of the pair above, which belong together, until it is.
+Since then the partition of the build of commit ``ed18322`` has been signed off on its own (SIGNOFF PASS: setup +19.2 ps at SS, hold +1.6 ps, IR drop 0.39% on VDD and 0.38% on VSS; record: Partition closure build). A top on that partition's views with pin limits, the build of ``a89ec44``, has a sign-off run that is OPEN on two slew pins (setup +30.6 ps at SS, hold +8.3 ps at FF, IR drop 0.84% on VDD and 0.95% on VSS; record: Top trial on the present flow), and both levels' hand-off sets have been written and read back from those databases (record: Hand-off read-back). Since the top is not signed off, the figures of the sections below stay those of the pair above, which belong together, except where a section names the newer build.
 
 Hand-off files
 --------------

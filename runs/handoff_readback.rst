@@ -103,3 +103,22 @@ shift  FF      +7199.9    +1.6       17,394           0              0          
 =====  ======  =========  =========  ===============  =============  ===========  =====================
 
 Setup and hold TNS are 0 in every session. ``make check-handoff-bad`` on this set failed as it must: with the output delays of ``wave_valid`` left out of one SDC, the read-back found 1 unconstrained endpoint (``FAIL handoff_readback 1 of 1 sessions: mwl_partition func ss``). The top's half has not run on this partition: the top of this partition's views is not yet built.
+
+Both levels: partition of ``ed18322`` with pin limits, top of ``a89ec44``
+--------------------------------------------------------------------------
+
+The partition's views were written again with their pin limits (``9c75ee2``), so ``make handoff BLOCK=mwl_partition`` wrote its set once more from the same signed-off database (its Liberty files carry 645 input limits each), and ``make handoff BLOCK=mwl_top`` wrote the top's from the database of its OPEN run (runs/mwl_top_trial.rst), both in the checkout of ``25b6557``. ``make check-handoff`` (2 threads, 10.7 minutes): ``PASS handoff_readback 12 sessions on mwl_partition, mwl_top``. The partition's figures are those of the table above. The top's:
+
+=====  ======  =========  =========  ===============  =============  ===========  =====================
+mode   corner  setup WNS  hold WNS   timed endpoints  unconstrained  unannotated  sign-off setup, hold
+                ps         ps                                                     ps
+=====  ======  =========  =========  ===============  =============  ===========  =====================
+func   SS      +30.6      +19.5      23,234           0              0            +30.6, +19.5
+func   TT      +108.2     +14.5      23,234           0              0            +108.2, +14.5
+func   FF      +156.9     +8.3       23,234           0              0            +156.9, +8.3
+shift  SS      +357.7     +14.9      23,314           0              0            +362.1, +14.9
+shift  TT      +521.6     +14.5      23,314           0              0            +521.6, +14.5
+shift  FF      +612.2     +8.3       23,314           0              0            +612.2, +8.3
+=====  ======  =========  =========  ===============  =============  ===========  =====================
+
+Every figure equals sign-off's but shift-mode setup at SS, where the hand-off set reads 4.4 ps less than sign-off; the cause was not looked for. ``make check-handoff-bad`` was not run again on these sets.

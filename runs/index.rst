@@ -51,6 +51,12 @@ ed18322  mwl_partition  32     second ECO, sign-off   +19.2   0        +1.6 (FF)
 02b4ce2  mwl_top        32     clock tree             +17.3   0        +4.8           not run   not run  31,329  1,300 hold buffers
 02b4ce2  mwl_top        32     global route           +30.0   0        -5.5           0         not run  32,064  261 hold buffers; 5 slew pins left
 02b4ce2  mwl_top        32     first ECO round        +20.0   n/a      -19.2          0         0        n/a     figures from the second round's extraction
+02b4ce2  mwl_top        32     second ECO, sign-off   +7.5    0        +9.3 (FF)      0         0        32,802  FAIL on 3 stale pending rows; 1 slew pin open
+9c75ee2  mwl_top        32     global placement       +30.8   0        not run        not run   not run  31,145  views with pin limits: 9,476 repair buffers
+9c75ee2  mwl_top        32     clock tree             +3.2    0        +7.1 (FF)      not run   not run  34,494  1,063 hold buffers
+9c75ee2  mwl_top        32     global route           +31.1   0        -3.7 (FF)      0         not run  35,260  278 hold buffers; 3 slew pins left
+cbf840e  mwl_top        32     second ECO round       -10.6   -10.6    +8.3 (FF)      0         0        35,681  finish report; reset chain into u_steer
+a89ec44  mwl_top        32     swap, sign-off         +30.6   0        +8.3 (FF)      0         0        35,681  sign-off OPEN, 29 passed: 2 slew pins
 =======  =============  =====  =====================  ======  =======  =============  ========  =======  ======  ====================================================
 
 The two ECO rows of this pass stopped before a routed result, so their WNS (the repair's estimate on partly new wires) is given as n/a, and DRC is the router's count of violations when it was stopped (runs/eco_rounds.rst). Rows marked trial ran on scripts that were changed before they were committed, and are kept for their diagnosis. The top's trial global route of this pass ran on the partition's views from before its ECO round, without the completion port buffers; its worst path, ``cpl2_valid`` into partition 2 (-88.4 ps), hung the partition pin on a chain down to the spine and back, which the port buffers in the edge strip now avoid. Its trial detailed route stalled at about 180 violations on M5 and M6 from the fifth iteration and was stopped. The top's trial clock tree ran on partition views written from the partition's global route. Its worst path, ``rr_ready`` through a 32-bit carry chain into the release count (-147.3 ps), led to the RTL change of the tracker that counts the registered handshake.

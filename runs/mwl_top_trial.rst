@@ -110,3 +110,26 @@ first ECO round      2,164 s   extracted setup -16.3 ps, hold -14.3 ps before it
 The second round stopped in the ECO hook: the clock balance named its delay buffers ``eco_clk_balance_N`` from 0 in each round, the second round met the first round's names, and ``odb::dbInst_create`` returned NULL. The buffers now take the next free name (``cbf840e``); the first round, whose hook changed, ran again from its start (09:04) with the same result, and the second round after it.
 
 The second round read setup -35.2 ps at SS on the first round's extraction: ``core_rst_n`` into ``u_steer.launch_done_q[3]``'s synchronous reset, through a chain of 15 repeaters that placement's repair built to hold the partitions' ``rst_n`` pins within 145 ps, then an ``INVx8`` and four ``BUFx24`` stages of 112 to 146 ps each on long wires; the capture register's clock arrived 634.8 ps (early corner) against 748.2 ps at the launch. The 145 ps limit on ``rst_n`` comes from the partition's input buffer standing 137 um from its pin; placing the partition's input buffers at their pins would lift it, and needs the partition rebuilt from placement.
+
+===================  ========  ============================================================================
+stage                time      result
+===================  ========  ============================================================================
+first ECO round      2,105 s   run again at ``cbf840e``: the same edits and figures as above, clean in one attempt
+second ECO round     2,237 s   extracted setup -35.2 ps, hold -3.0 ps before its repair; clock balance: median 732.2 ps, one leaf delayed by one buffer; 6 slew buffers in 13 nets, 4 drivers sized up (10 nets left over 288 ps, none of them over 320 ps but ``test_mode_port_buffer3628/A`` at 414.4 ps); the setup repair took -35.2 ps to +23.3 ps by one pin swap; 49 hold buffers for 45 endpoints; 38,923 nets, clean in one attempt
+finish               152 s     flow report at SS WNS -10.6 ps, the same path, 35,681 cells
+threshold swap       139 s     (``a89ec44``, extraction 51 s and swap 88 s) 31 cells from LVT to SLVT on two paths: setup -10.6 to +32.9 ps at SS, hold +8.3 ps at FF before and after, no routing
+finish               159 s     flow report at SS WNS +32.9 ps, 35,681 cells, 7,535.6 um2 of cells, SLVT 3.5%
+===================  ========  ============================================================================
+
+The swap stage (``flow/lib/vt_swap.tcl``, ``make swap``) keeps every wire: an SLVT cell has the LVT cell's footprint and pin shapes, which the stage compares before each swap. A probe on the final database and extraction (outside make, func and shift modes at SS) then read 2 slew pins over the limit: ``test_mode_port_buffer3628/A`` at 409.5 ps, behind the buffer that the first round puts on the ``test_mode`` port, whose net the rounds' repair leaves alone while ``test_mode`` is held at 0, and ``fin_seq_q[34]$_DFFE_PP_/D`` at 327.3 ps, driven from ``u_partition4``'s output over the spine, which the second round read at 305.8 ps before its wires were routed again. The pending row of the top's electrical check names both.
+
+``signoff run signoff/mwl_top.toml -j 12 --record`` at ``25b6557`` (build of ``a89ec44``; 49 minutes, DRC 2,956 s of them): ``SIGNOFF OPEN mwl_top: 29 passed; open: electrical``. An earlier start of the same run stopped at once on the check ``rebuilt``, since this build folder had no ``build/mwl_top/mwl_top.sources.toml``; ``make build/mwl_top/mwl_top.sources.toml BLOCK=mwl_top`` wrote it, equal to the committed file, and the run was started again.
+
+- slack: setup +30.6 ps at SS (``cpl3_valid`` to ``u_gates.cpl_valid_q[3]``), hold +8.3 ps at FF in both modes (a tracker scan path) and +19.5 ps at SS.
+- clocks: port skew 34.2 ps at SS and 31.7 ps at FF against 62.5 ps, clock slew 52.1 ps at TT against 60 ps.
+- electrical (open, on the pending list): 2 pins over 0.32 ns at SS, ``test_mode_port_buffer3628/A`` 0.4095 ns and ``fin_seq_q[34]$_DFFE_PP_/D`` 0.3273 ns; the first also at TT (0.3962 ns) and FF (0.3903 ns). No pin on the nets into the partitions is over its limit now that the views carry one.
+- levels: passes on the partition's PASS run (build of ``ed18322``).
+- passed besides: IR drop 0.95% on VSS and 0.84% on VDD, DRC (258 rules, 0 markers), LVS, equivalence, crossings, gate-level simulation, coverage, mutants, power 303.2 mW at TT, goals, routing, SDC, exceptions.
+- record: 14 figures written to ``runs/signoff.csv`` (cell area 7,535.6 um2, setup 30.649 ps, hold 8.339 ps).
+
+Own checks on this build (checkout of ``25b6557``): ``make check-slvt BLOCK=mwl_top`` passes (1,251 of 35,681 cells, 3.51%); ``make check-channels BLOCK=mwl_top`` passes (widest plain channel 11.664 um); ``make check-floorplan-top DB=build/mwl_top/final.odb`` passes (8 top chains, 7,190 scan flops); ``make check-scan BLOCK=mwl_top`` passes (72 chains, 69,166 scan flops through the final top and partition netlists, 267 s); ``make check-reset-x BLOCK=mwl_top SYNTH_NETLIST=build/mwl_top/final.v PARTITION_SYNTH_NETLIST=build/mwl_partition/final.v`` passes on the RTL and the final netlists (131 s); ``make check-stage-wns`` on the top's reports against this run passes: placement +30.8, clock tree +3.2 and global route +31.1 ps against +30.6 ps, worst 27.4 ps off (limit 50). ``make handoff`` at both levels and ``make check-handoff``: 12 sessions pass, and the top's figures equal this run's (setup +30.6 ps at SS, hold +8.3 ps at FF and +19.5 ps at SS in func mode); the partition's set carries the views' pin limits (645 inputs in each Liberty file).
