@@ -133,3 +133,5 @@ The swap stage (``flow/lib/vt_swap.tcl``, ``make swap``) keeps every wire: an SL
 - record: 14 figures written to ``runs/signoff.csv`` (cell area 7,535.6 um2, setup 30.649 ps, hold 8.339 ps).
 
 Own checks on this build (checkout of ``25b6557``): ``make check-slvt BLOCK=mwl_top`` passes (1,251 of 35,681 cells, 3.51%); ``make check-channels BLOCK=mwl_top`` passes (widest plain channel 11.664 um); ``make check-floorplan-top DB=build/mwl_top/final.odb`` passes (8 top chains, 7,190 scan flops); ``make check-scan BLOCK=mwl_top`` passes (72 chains, 69,166 scan flops through the final top and partition netlists, 267 s); ``make check-reset-x BLOCK=mwl_top SYNTH_NETLIST=build/mwl_top/final.v PARTITION_SYNTH_NETLIST=build/mwl_partition/final.v`` passes on the RTL and the final netlists (131 s); ``make check-stage-wns`` on the top's reports against this run passes: placement +30.8, clock tree +3.2 and global route +31.1 ps against +30.6 ps, worst 27.4 ps off (limit 50). ``make handoff`` at both levels and ``make check-handoff``: 12 sessions pass, and the top's figures equal this run's (setup +30.6 ps at SS, hold +8.3 ps at FF and +19.5 ps at SS in func mode); the partition's set carries the views' pin limits (645 inputs in each Liberty file).
+
+On the data of this run and the partition's PASS run, ``make check-flat-timing`` passes (11.5 minutes): setup +4.7 ps at SS and +140.0 ps at FF in func mode, +331.7 ps at SS in shift mode, hold +19.5 ps at SS and +2.2 ps at FF in both modes, every driver annotated; the flat run finds 25.9 ps less setup and 6.1 ps less hold than the top on the partition's views. ``make check-power-ratio`` passes: 0.0557 (idle 4.320 mW, full load 77.550 mW, limit 0.15).

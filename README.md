@@ -22,7 +22,7 @@ Figures at SS rest on the SRAMs' typical-only Liberty, so they are estimates. Ea
 | throughput | at least 7,990 waves per 1,000 cycles | 8,000 (`bench_waves_per_kcycle`) | `signoff run signoff/mwl_top.toml --only lock,design,bench,mutants`, commit d1dca32 |
 | mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 19 of 20; top 29 of 30 and 19 of 20; the survivors are listed with their reasons in doc/verification.rst | the same two runs, and every CI run |
 | SLVT share | at most 25% of cells | 6.35% partition (build of ed18322), 3.51% top (build of a89ec44), final databases | `make check-slvt` |
-| idle power | at most 15% of full load | 0.0560 (idle 4.274 mW, full load 76.311 mW) | `make check-power-ratio` on the sign-off netlists of 1a7bde1 and db89301 |
+| idle power | at most 15% of full load | 0.0557 (idle 4.320 mW, full load 77.550 mW) | `make check-power-ratio` on the sign-off netlists of ed18322 and a89ec44 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.39% VDD, 0.38% VSS (build of ed18322); top 0.84% VDD, 0.95% VSS (build of a89ec44, with the partition's drop behind each bump) | runs/mwl_partition_closure.rst, runs/mwl_top_trial.rst |
 | RC correlation | M2 to M6 within 10% of OpenRCX on the routed partition | met: worst M4 C +2.0%, every layer's resistance equal | `make check-rc`, routed partition of the build of ed18322, runs/rc_correlation.rst |
 | stage WNS | placement, clock tree and global route within 50 ps of signed-off WNS | partition, build of ed18322: +21.4, +36.7 and +30.7 ps against +19.2 ps in its PASS run, worst 17.5 ps off; top, build of a89ec44: +30.8, +3.2 and +31.1 ps against +30.6 ps in its OPEN run, worst 27.4 ps off; `make check-stage-wns` passes on both | runs/mwl_partition_closure.rst, runs/mwl_top_trial.rst |
@@ -33,7 +33,7 @@ Figures at SS rest on the SRAMs' typical-only Liberty, so they are estimates. Ea
 
 The partition's timing views now carry pin limits (commit 9c75ee2): each input a `max_transition` of the library's 320 ps less the partition's own wire from the pin (145 to 319 ps), each output a `max_capacitance` at the model's table range. Without them, 2,626 of the 5,160 partition input pins of the top read over 320 ps at SS, up to 2.17 ns, and no check judged them (doc/integration.rst, Pin limits of the partition's timing model).
 
-The top of commit a89ec44, on those views of the signed-off partition, was built from synthesis through both ECO rounds and a threshold-voltage swap stage that closes the last round's setup paths without routing (12 threads). Its sign-off run (`signoff run signoff/mwl_top.toml -j 12 --record` at 25b6557) is SIGNOFF OPEN with 29 checks passed: setup +30.6 ps at SS, hold +8.3 ps at FF in both modes, port skew 34.2 ps, clock slew 52.1 ps at TT, IR 0.84% VDD and 0.95% VSS, DRC 0, LVS, levels on the partition's PASS run. Open: 2 pins over the slew limit at SS, `test_mode_port_buffer3628/A` at 0.4095 ns (its net is held constant in the ECO rounds' repair) and `fin_seq_q[34]$_DFFE_PP_/D` at 0.3273 ns (a partition output over the spine, taken over the limit by the last round's new wires); both are in `signoff/pending` (runs/mwl_top_trial.rst). The project's top checks pass on that build: scan shift, reset-x on the final netlists, SLVT share, channels, top floorplan and stage WNS. The top of 02b4ce2, on views without pin limits, was signed off too (recorded, FAIL only on three pending rows that it no longer needed, and one slew pin).
+The top of commit a89ec44, on those views of the signed-off partition, was built from synthesis through both ECO rounds and a threshold-voltage swap stage that closes the last round's setup paths without routing (12 threads). Its sign-off run (`signoff run signoff/mwl_top.toml -j 12 --record` at 25b6557) is SIGNOFF OPEN with 29 checks passed: setup +30.6 ps at SS, hold +8.3 ps at FF in both modes, port skew 34.2 ps, clock slew 52.1 ps at TT, IR 0.84% VDD and 0.95% VSS, DRC 0, LVS, levels on the partition's PASS run. Open: 2 pins over the slew limit at SS, `test_mode_port_buffer3628/A` at 0.4095 ns (its net is held constant in the ECO rounds' repair) and `fin_seq_q[34]$_DFFE_PP_/D` at 0.3273 ns (a partition output over the spine, taken over the limit by the last round's new wires); both are in `signoff/pending` (runs/mwl_top_trial.rst). The project's top checks pass on that build: scan shift, reset-x on the final netlists, SLVT share, channels, top floorplan, stage WNS, flat timing (setup +4.7 ps at SS, hold +2.2 ps at FF) and the idle power ratio (0.0557). The top of 02b4ce2, on views without pin limits, was signed off too (recorded, FAIL only on three pending rows that it no longer needed, and one slew pin).
 
 Every open item is in `signoff/pending` with its figure. The hand-off set (`make handoff`) and its read-back (`make check-handoff`) ran on the partition of ed18322 and the top of a89ec44 (12 sessions pass; the top's setup and hold equal its sign-off run's, runs/handoff_readback.rst). Release 1.0 is not cut: it comes from a `make signoff` run that signs both levels off, which has not been run; the partition takes about 3 h 15 min to its views and the top about 2 h 50 min on them, so the whole run does not yet fit in six hours.
 
