@@ -198,4 +198,18 @@ shift   SS      hold   +15.8                             +3.5
 shift   FF      hold   -7.0                              -7.0
 ======  ======  =====  ================================  ================
 
+On the newer pair, the top of ``a89ec44`` (sign-off OPEN on two slew pins) on the views with pin limits of the partition of ``ed18322`` (SIGNOFF PASS), the flat check passes and lies below the top on the partition's views by up to 30.4 ps of setup and 6.1 ps of hold (records: Top trial on the present flow, Hand-off read-back):
+
+======  ======  =====  ================================  ================
+mode    corner  check  top on partition views (top       flat (flat
+                       sign-off) ps                      timing) ps
+======  ======  =====  ================================  ================
+func    SS      setup  +30.6                             +4.7
+func    SS      hold   +19.5                             +19.5
+func    FF      hold   +8.3                              +2.2
+shift   SS      setup  +362.1                            +331.7
+shift   SS      hold   +14.9                             +19.5
+shift   FF      hold   +8.3                              +2.2
+======  ======  =====  ================================  ================
+
 The flat setup of +1.9 ps in func mode at SS is the worst path inside each partition (``u_payload.front_first`` to ``u_payload.read_addr[2]``), which the partition's sign-off reports too. The hold miss at FF is the same tracker scan path in both. In shift mode at SS the flat run finds 12.3 ps less hold, on ``scan_in[3]`` into partition 0 and ``scan_in[35]`` into partition 4. At FF in shift mode the top on the partition's views misses hold on 5 endpoints by 10.2 ps in all, three of them on ``scan_in`` into partitions 0 and 4 (-1.1 ps at worst, hand-off).
