@@ -126,3 +126,67 @@ dict for {driver arrivals} $leaves {
   incr delayed
 }
 puts [format "eco: registers' median clock arrival %.1f ps; %d leaves delayed by %d buffers" $median $delayed $added]
+
+# nets driven by the partitions
+# repair_design does not take up a net whose driver is a partition's output pin. On the final database
+# of the top of a89ec44 and its extraction (a probe at SS, outside make) it repaired 13 nets over the
+# limit less its margin and left all 7 such nets that a partition drives, each a partition pin to one
+# register across the spine: fin_seq[34] at 327.3 ps (over sign-off's 320 ps), fin_seq[6] 316.1 ps,
+# cpl_error[3] 298.4 ps and four more over 288 ps. The second round of that build had read fin_seq[34]
+# at 305.8 ps and left it; its new wires then took it over the limit. Each partition output whose
+# worst load reads over the limit less the repair's margin gets a buffer at the partition's pin, so
+# that the pin drives only the buffer and the buffer drives the long wire. In the same probe the
+# seven buffers took those loads to 35 to 72 ps on wires estimated from placement, and no pin of the
+# top read over the limit after the repair below.
+set block_output_buffer BUFx4f_ASAP7_75t_L
+proc eco_buffer_partition_outputs {margin_percent buffer_cell} {
+  set chip [ord::get_db_block]
+  set target [slew_target $margin_percent]
+  set buffered 0
+  foreach inst [$chip getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      set net [$output getNet]
+      if {![$output isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$worst <= $target} {
+        continue
+      }
+      lassign [$output getAvgXY] found x y
+      if {!$found} {
+        flow_fail "eco: no place for [$output getName]"
+      }
+      # insert_buffer makes the name unique with a number of its own
+      insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name eco_partition_output_ \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      puts [format "eco: %s buffered at the pin (worst load %.1f ps)" [$output getName] $worst]
+      incr buffered
+    }
+  }
+  puts "eco: $buffered partition outputs buffered"
+}
+eco_buffer_partition_outputs $margin(slew) $block_output_buffer
+
+# nets that the mission mode holds constant
+# The round's repair runs with the test enables held at 0, as the functional constraints hold them,
+# and repair_design passes over a net under case analysis, while sign-off judges the slew of every
+# net. On the same database and extraction, repair_design left test_mode_port_buffer3628/A at 409.5 ps
+# (the buffer of the test_mode port behind the buffer that the first round puts on the port) with the
+# test enables held, and repaired it with their case analysis lifted. The repair is run here once with
+# it lifted; the round's own repair after this finds the rest of the design already repaired.
+unset_case_analysis [get_ports $block(test_enable)]
+repair_design -slew_margin $margin(slew) -cap_margin $margin(slew)
+set_case_analysis 0 [get_ports $block(test_enable)]
