@@ -8,11 +8,11 @@ target                 what it runs                                             
 =====================  =====================================================================  ==============================================
 ``check-scan``         scan shift simulation of the layout netlist in Verilator               ``NETLIST``, ``PARTITION_NETLIST``
 ``check-scan-bad``     the same on a copy of the netlist with one SI moved to another chain   as above
-``check-reset-x``      four-state reset run of the RTL and the synthesized netlist in Icarus  ``SYNTH_NETLIST``, ``PARTITION_SYNTH_NETLIST``
+``check-reset-x``      four-state reset run of the RTL and a gate-level netlist in Icarus     ``RESET_NETLIST``, ``PARTITION_RESET_NETLIST``
 ``check-reset-x-bad``  the RTL run on a copy of the RTL with one reset term removed           the RTL
 =====================  =====================================================================  ==============================================
 
-``NETLIST`` defaults to ``build/BLOCK/final.v`` and ``PARTITION_NETLIST`` to ``build/mwl_partition/final.v``. Before routing they can be pointed at ``placed.v``. ``SYNTH_NETLIST`` defaults to ``build/BLOCK/synth.v`` and ``PARTITION_SYNTH_NETLIST`` to the partition's. The top needs both netlists of its kind, because it holds the partition as a cell. A missing netlist, a tool that fails, a simulation that stops or a line that cannot be read fails the check. The last line of every target is ``PASS`` or ``FAIL`` followed by the check's name and its figures.
+``NETLIST`` defaults to ``build/BLOCK/final.v`` and ``PARTITION_NETLIST`` to ``build/mwl_partition/final.v``. Before routing they can be pointed at ``placed.v``. ``RESET_NETLIST`` defaults to the layout netlist ``build/BLOCK/final.v`` and ``PARTITION_RESET_NETLIST`` to the partition's, as ``make signoff`` has them; CI, which does not lay out, names the synthesized netlists (``build/BLOCK/synth.v``). The top needs both netlists of its kind, because it holds the partition as a cell. A missing netlist, a tool that fails, a simulation that stops or a line that cannot be read fails the check. The last line of every target is ``PASS`` or ``FAIL`` followed by the check's name and its figures.
 
 Cell models
 -----------

@@ -29,8 +29,9 @@ layout() {
   step channels-check-fails make check-channels-bad BLOCK=mwl_partition DB=build/mwl_partition/placed.odb
   step synth-top make synth BLOCK=mwl_top VIEW_STAGE=placed
   step early-top make early BLOCK=mwl_top VIEW_STAGE=placed SIGNOFF_CORES=2
-  step reset-x-partition make check-reset-x BLOCK=mwl_partition
-  step reset-x-top make check-reset-x BLOCK=mwl_top VIEW_STAGE=placed
+  step reset-x-partition make check-reset-x BLOCK=mwl_partition RESET_NETLIST=build/mwl_partition/synth.v
+  step reset-x-top make check-reset-x BLOCK=mwl_top VIEW_STAGE=placed \
+    RESET_NETLIST=build/mwl_top/synth.v PARTITION_RESET_NETLIST=build/mwl_partition/synth.v
   step reset-x-check-fails make check-reset-x-bad BLOCK=mwl_partition
 }
 

@@ -7,9 +7,10 @@ SIM_CHECKS_DIR = $(BUILD)/$(BLOCK)/checks
 NETLIST ?= $(BUILD)/$(BLOCK)/final.v
 PARTITION_NETLIST ?= $(BUILD)/mwl_partition/final.v
 
-# four-state reset run on the RTL and the synthesized netlist
-SYNTH_NETLIST ?= $(BUILD)/$(BLOCK)/synth.v
-PARTITION_SYNTH_NETLIST ?= $(BUILD)/mwl_partition/synth.v
+# four-state reset run on the RTL and a gate-level netlist: the layout netlists by default, as make
+# signoff has them; before layout (CI) the synthesized ones are named
+RESET_NETLIST ?= $(BUILD)/$(BLOCK)/final.v
+PARTITION_RESET_NETLIST ?= $(BUILD)/mwl_partition/final.v
 
 .PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad
 
@@ -41,7 +42,7 @@ check-scan-bad:
 	@grep -E '^(error|FAIL)' $(SIM_CHECKS_DIR)/scan_bad.log | tail -n 6
 
 check-reset-x:
-	@bash scripts/reset_x/run.sh $(BLOCK) $(SIM_CHECKS_DIR)/reset_x rtl $(SYNTH_NETLIST) $(PARTITION_SYNTH_NETLIST)
+	@bash scripts/reset_x/run.sh $(BLOCK) $(SIM_CHECKS_DIR)/reset_x rtl $(RESET_NETLIST) $(PARTITION_RESET_NETLIST)
 
 # The RTL with one reset term removed must fail the check.
 RESET_X_CASE = $(if $(filter mwl_top,$(BLOCK)),reset_x_release_valid,reset_x_credit_count)
