@@ -20,7 +20,7 @@ hand-off               ``make handoff`` and ``make check-handoff`` on the same t
 
 Neither level is signed off. The partition's sign-off run is open on clock slew (60.339 ps at TT on one pin, limit 60 ps) and on 19 pins over the slew limit at SS. The top's run fails hold at FF by 7.0 ps on one tracker scan path, clock slew on 3 pins and 184 slew pins, and it came before the partition's run on its current GDS. The pending list of sign-off holds these misses with their figures.
 
-Since then the partition of the build of commit ``ed18322`` has been signed off on its own (SIGNOFF PASS: setup +19.2 ps at SS, hold +1.6 ps, IR drop 0.39% on VDD and 0.38% on VSS; record: Partition closure build). A top on that partition's views with pin limits, the build of ``a89ec44``, has a sign-off run that is OPEN on two slew pins (setup +30.6 ps at SS, hold +8.3 ps at FF, IR drop 0.84% on VDD and 0.95% on VSS; record: Top trial on the present flow), and both levels' hand-off sets have been written and read back from those databases (record: Hand-off read-back). Since the top is not signed off, the figures of the sections below stay those of the pair above, which belong together, except where a section names the newer build.
+Since then the partition of the build of commit ``ed18322`` has been signed off on its own (SIGNOFF PASS: setup +19.2 ps at SS, hold +1.6 ps, IR drop 0.39% on VDD and 0.38% on VSS; record: Partition closure build), and so has a top on that partition's views with pin limits, the build of ``ab5ce78`` (SIGNOFF PASS: setup +25.2 ps at SS, hold +2.9 ps at FF in both modes, no pin over its slew or capacitance limit, IR drop 0.84% on VDD and 0.95% on VSS; record: Top trial on the present flow). Both levels' hand-off sets have been written from the databases of those two runs and read back, every setup and hold figure equal to sign-off's (record: Hand-off read-back). The signed-off pair comes from two sign-off runs, not yet from one ``make signoff`` run. The figures of the sections below stay those of the first pair above, which belong together, except where a section names a newer build.
 
 Hand-off files
 --------------
@@ -213,3 +213,19 @@ shift   FF      hold   +8.3                              +2.2
 ======  ======  =====  ================================  ================
 
 The flat setup of +1.9 ps in func mode at SS is the worst path inside each partition (``u_payload.front_first`` to ``u_payload.read_addr[2]``), which the partition's sign-off reports too. The hold miss at FF is the same tracker scan path in both. In shift mode at SS the flat run finds 12.3 ps less hold, on ``scan_in[3]`` into partition 0 and ``scan_in[35]`` into partition 4. At FF in shift mode the top on the partition's views misses hold on 5 endpoints by 10.2 ps in all, three of them on ``scan_in`` into partitions 0 and 4 (-1.1 ps at worst, hand-off).
+
+On the signed-off pair, the top of ``ab5ce78`` (SIGNOFF PASS) on the views with pin limits of the partition of ``ed18322`` (SIGNOFF PASS), the flat check passes (``make check-flat-timing`` on the data of both runs; record: Top trial on the present flow):
+
+======  ======  =====  ================================  ================
+mode    corner  check  top on partition views (top       flat (flat
+                       sign-off) ps                      timing) ps
+======  ======  =====  ================================  ================
+func    SS      setup  +25.2                             +2.2
+func    SS      hold   +20.3                             +20.3
+func    FF      hold   +2.9                              +2.9
+shift   SS      setup  +362.7                            +332.3
+shift   SS      hold   +20.2                             +20.3
+shift   FF      hold   +2.9                              +2.9
+======  ======  =====  ================================  ================
+
+The top's sign-off figures here count recovery checks with setup, as sign-off's figures do (``rst_n`` into ``core_rst_n`` is the worst in shift mode at SS). The flat run's worst setup path in func mode at SS is the input ``cpl3_valid`` into ``u_gates.cpl_valid_q[3]`` (+2.2 ps), the same endpoint as sign-off's worst at TT and FF: the SDC counts input budgets from the mean clock arrival at the registers, which in the flat netlist takes in the partitions' own registers and lies 30.4 ps later (761.2 against 730.8 ps at SS).

@@ -121,4 +121,23 @@ shift  TT      +521.6     +14.5      23,314           0              0          
 shift  FF      +612.2     +8.3       23,314           0              0            +612.2, +8.3
 =====  ======  =========  =========  ===============  =============  ===========  =====================
 
-Every figure equals sign-off's but shift-mode setup at SS, where the hand-off set reads 4.4 ps less than sign-off; the cause was not looked for. ``make check-handoff-bad`` was not run again on these sets.
+Every figure equals sign-off's but shift-mode setup at SS, where the hand-off set reads 4.4 ps less than sign-off's setup item. Read later, on the reports of both: the read-back's setup figure counts recovery checks too, and its worst path there is the recovery check from ``rst_n`` into ``core_rst_n`` (357.7 ps in the hand-off session's report and in sign-off's); sign-off lists recovery as an item of its own (0.35767 ns) beside setup (0.36208 ns), and its figure ``setup_slack_shift_SS_ns`` is 0.357665 ns, equal to the read-back's. The last column above gave the setup item. ``make check-handoff-bad`` was not run again on these sets.
+
+Both levels: partition of ``ed18322``, top of ``ab5ce78`` (signed off)
+-----------------------------------------------------------------------
+
+``make handoff BLOCK=mwl_top`` (2 threads, 657 s) wrote the top's set from the database of its PASS run (``0c79a2b``, runs/mwl_top_trial.rst); the partition's set is that of the section above. ``make check-handoff`` (589 s): ``PASS handoff_readback 12 sessions on mwl_partition, mwl_top``. The partition's figures are those of the tables above. The top's, against sign-off's figures ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` (which count recovery with setup):
+
+=====  ======  =========  =========  ===============  =============  ===========  =====================
+mode   corner  setup WNS  hold WNS   timed endpoints  unconstrained  unannotated  sign-off setup, hold
+                ps         ps                                                     ps
+=====  ======  =========  =========  ===============  =============  ===========  =====================
+func   SS      +25.2      +20.3      23,234           0              0            +25.2, +20.3
+func   TT      +107.4     +10.2      23,234           0              0            +107.4, +10.2
+func   FF      +155.6     +2.9       23,234           0              0            +155.6, +2.9
+shift  SS      +362.7     +20.2      23,314           0              0            +362.7, +20.2
+shift  TT      +525.4     +10.2      23,314           0              0            +525.4, +10.2
+shift  FF      +616.1     +2.9       23,314           0              0            +616.1, +2.9
+=====  ======  =========  =========  ===============  =============  ===========  =====================
+
+Every figure equals sign-off's. Setup and hold TNS are 0 in every session.

@@ -135,3 +135,40 @@ The swap stage (``flow/lib/vt_swap.tcl``, ``make swap``) keeps every wire: an SL
 Own checks on this build (checkout of ``25b6557``): ``make check-slvt BLOCK=mwl_top`` passes (1,251 of 35,681 cells, 3.51%); ``make check-channels BLOCK=mwl_top`` passes (widest plain channel 11.664 um); ``make check-floorplan-top DB=build/mwl_top/final.odb`` passes (8 top chains, 7,190 scan flops); ``make check-scan BLOCK=mwl_top`` passes (72 chains, 69,166 scan flops through the final top and partition netlists, 267 s); ``make check-reset-x BLOCK=mwl_top SYNTH_NETLIST=build/mwl_top/final.v PARTITION_SYNTH_NETLIST=build/mwl_partition/final.v`` passes on the RTL and the final netlists (131 s); ``make check-stage-wns`` on the top's reports against this run passes: placement +30.8, clock tree +3.2 and global route +31.1 ps against +30.6 ps, worst 27.4 ps off (limit 50). ``make handoff`` at both levels and ``make check-handoff``: 12 sessions pass, and the top's figures equal this run's (setup +30.6 ps at SS, hold +8.3 ps at FF and +19.5 ps at SS in func mode); the partition's set carries the views' pin limits (645 inputs in each Liberty file).
 
 On the data of this run and the partition's PASS run, ``make check-flat-timing`` passes (11.5 minutes): setup +4.7 ps at SS and +140.0 ps at FF in func mode, +331.7 ps at SS in shift mode, hold +19.5 ps at SS and +2.2 ps at FF in both modes, every driver annotated; the flat run finds 25.9 ps less setup and 6.1 ps less hold than the top on the partition's views. ``make check-power-ratio`` passes: 0.0557 (idle 4.320 mW, full load 77.550 mW, limit 0.15).
+
+ECO rounds again with the hook's partition-output buffers and repair of constant nets (``ab5ce78``)
+---------------------------------------------------------------------------------------------------
+
+Two probes on the final database and extraction of ``a89ec44`` (outside make, SS, functional constraints) found why the rounds' repair left the two open slew pins:
+
+- ``repair_design`` passes over a net under case analysis. With the test enables held at 0, as the functional constraints hold them, it left ``test_mode_port_buffer3628/A`` at 409.5 ps; with their case analysis lifted it repaired that net, one of 15.
+- ``repair_design`` does not take up a net driven by a partition's output. It repaired 13 nets over 288 ps and left all seven partition-driven nets over it (``fin_seq[34]`` 327.3 ps, ``fin_seq[6]`` 316.1 ps, ``cpl_error[3]`` 298.4 ps and four more), each a partition pin to one register across the spine. With a ``BUFx4f`` at each such pin (``insert_buffer -location`` at the pin) the loads read 35 to 72 ps on wires estimated from placement.
+
+The top's ECO hook (``flow/blocks/mwl_top/eco.tcl``, ``ab5ce78``) now does both ahead of the round's own repair: a buffer at each partition output whose worst load reads over the limit less the repair's 10% margin, and one ``repair_design`` with the test enables' case analysis lifted, restored after it. ``make finish BLOCK=mwl_top`` in the project checkout from the routed database of ``a89ec44`` (12:22 to 13:47, 12 threads; the hook is an input of both rounds only):
+
+===================  ========  ============================================================================
+stage                time      result
+===================  ========  ============================================================================
+first ECO round      2,287 s   extracted setup -16.3 ps, hold -14.3 ps before its repair; ``test_mode`` buffered, 4 leaves split; clock balance: median 732.0 ps, 44 leaves delayed by 59 buffers; 6 partition outputs buffered at their pins (worst loads 287.6 to 327.2 ps); 50 slew buffers in 43 nets, 5 drivers sized up; 251 hold buffers for 160 endpoints; 38,873 nets routed again, clean in one attempt
+second ECO round     2,417 s   extracted setup -26.6 ps, hold +1.5 ps before its repair; no partition output over 288 ps; the lifted repair found 11 nets over 288 ps and inserted 7 buffers (``test_mode_port_buffer3628/A`` among them, at 388.4 ps after the first round); 1 driver sized up; 3 nets left over 288 ps behind ``BUFx24`` drivers (worst ``wire14520/A`` 318.7 ps); the setup repair took -26.6 to +17.8 ps by one pin swap; 50 hold buffers for 45 endpoints; 38,932 nets, clean in one attempt
+threshold swap       135 s     (extraction 50 s, swap 85 s) 17 cells from LVT to SLVT on the path to ``u_steer.launch_done_q[3]``: setup -19.2 to +25.2 ps at SS, hold +2.9 ps at FF before and after
+finish               152 s     flow report at SS WNS +25.2 ps, 35,690 cells, 7,536.6 um2 of cells, SLVT 3.5%
+===================  ========  ============================================================================
+
+A probe on the final database and extraction (both modes, SS, TT and FF loaded) read no slew or capacitance pin over its limit, setup +25.2 ps and hold +2.9 ps in func mode, +348.5 and +10.3 ps in shift mode; the pending row of the top's electrical check was removed (``0c79a2b``).
+
+``signoff run signoff/mwl_top.toml -j 12 --record`` at ``0c79a2b`` (13:51 to 14:39, 48 minutes, DRC 2,898 s of them): ``SIGNOFF PASS mwl_top: 30 passed; not applicable: frozen, antenna, faults, record``.
+
+- slack: setup +25.2 ps at SS (``u_tracker.head[4]`` to ``u_tracker.entry[69].done``), +107.4 ps at TT, +155.6 ps at FF; hold +2.9 ps at FF in both modes (``u_intake.entry_in[8]`` to ``u_intake.entry1[8]``), +20.3 ps at SS; recovery +362.7 ps at SS (``rst_n`` into ``core_rst_n``).
+- electrical: 0 pins over in both modes at every corner; worst slew ``wire14520/A`` 0.3181 ns at SS against 0.32 ns (the net that the second round left at 318.7 ps), worst capacitance 11 fF against 23.04 fF.
+- clocks: port skew 32.6 ps (clk) and 57.4 ps (hclk) at SS against 62.5 and 125 ps; clock slew 49.2 ps at TT against 60 ps.
+- IR drop 0.95% on VSS and 0.84% on VDD; DRC 0 markers (258 rules); LVS, equivalence, crossings, gate-level simulation, coverage, mutants (96.7% and 95.0%), levels (the partition's PASS run of ``ed18322``), goals; power 303.2 mW at TT.
+- record: 14 figures written to ``runs/signoff.csv`` (cell area 7,536.6 um2, setup 25.238 ps, hold 2.934 ps).
+
+Own checks on this build, in the project checkout at ``0c79a2b`` (the check-reset-x default of ``b9ea6c7``): ``make check-slvt BLOCK=mwl_top`` passes (1,238 of 35,690 cells, 3.47%); ``make check-channels BLOCK=mwl_top`` passes (widest plain channel 11.664 um); ``make check-floorplan-top DB=build/mwl_top/final.odb`` passes (8 top chains, 7,190 scan flops); ``make check-reset-x BLOCK=mwl_top`` passes on the RTL and the final top and partition netlists (1,543 samples, 0 unknown, 176 s); ``make check-scan BLOCK=mwl_top`` passes (72 chains, 69,166 scan flops, 232 s); ``make check-stage-wns`` against this run passes: placement +30.8, clock tree +3.2 and global route +31.1 ps against +25.2 ps, worst 22.0 ps off (limit 50). ``make handoff BLOCK=mwl_top`` (657 s) and ``make check-handoff`` (589 s): ``PASS handoff_readback 12 sessions on mwl_partition, mwl_top``, every top figure equal to this run's (runs/handoff_readback.rst).
+
+On the data of this run and the partition's PASS run, ``make check-flat-timing`` passes (717 s): setup +2.2 ps at SS and +139.4 ps at FF in func mode, +332.3 ps at SS in shift mode, hold +20.3 ps at SS and +2.9 ps at FF in both modes, every driver annotated; the flat run finds 23.0 ps less setup than the top on the partition's views, on the input ``cpl3_valid`` into ``u_gates.cpl_valid_q[3]`` (the SDC counts input budgets from the mean clock arrival at the registers, which in the flat netlist takes in the partitions' own registers and lies 30.4 ps later: 761.2 against 730.8 ps at SS), and the same hold. ``make check-power-ratio`` passes: 0.0557 (idle 4.317 mW, full load 77.545 mW, limit 0.15). ``make check-handoff-bad`` fails as it must on the partition's set (1 unconstrained endpoint without the budget of ``wave_valid``).
+
+``make pictures`` drew ``runs/mwl_top_layout.png`` (the README's picture) from this build's final DEF and the partition's of ``ed18322``.
+
+Weakness left: the rounds' ``repair_design`` leaves a long net behind the largest buffer over its 288 ps target (``wire14520/A``, 166 um of wire behind a ``BUFx24``), and sign-off read it 1.9 ps inside the limit. A probe on the second round's database split each of the three such nets with a buffer halfway between driver and loads (under 110 ps on placement estimates); that step is not in this build.

@@ -4,7 +4,7 @@ The launcher takes task records and their payload from the task shader, steers e
 
 ![the routed top](runs/mwl_top_layout.png)
 
-The picture shows the routed top of the build of commit db89301 with the partition of commit 1a7bde1 (`make pictures`): each partition's four payload banks and its task-queue macro at the inner edge, the spine's logic between the rows, and the pins by interface.
+The picture shows the signed-off top of the build of commit ab5ce78 with the signed-off partition of commit ed18322 (`make pictures`): each partition's four payload banks and its task-queue macro at the inner edge, the spine's logic between the rows, and the pins by interface.
 
 ## Targets and results
 
@@ -13,29 +13,31 @@ Figures at SS rest on the SRAMs' typical-only Liberty, so they are estimates. Ea
 | target | specification | measured | run |
 |---|---|---|---|
 | partition setup | 1.25 ns at SS, 5% OCV | WNS +19.2 ps after both ECO rounds, sign-off's figure; SIGNOFF PASS | `signoff run signoff/mwl_partition.toml -j 7 --record`, build of ed18322, runs/mwl_partition_closure.rst |
-| top setup | 1.25 ns at SS, 5% OCV | WNS +30.6 ps after both ECO rounds and the threshold swap, sign-off's figure; run OPEN on 2 slew pins | `signoff run signoff/mwl_top.toml -j 12 --record` at 25b6557, build of a89ec44, runs/mwl_top_trial.rst |
-| hold in every mode at SS and FF | met after routing | partition +1.6 ps, every mode and corner (build of ed18322); top +8.3 ps at FF in both modes (build of a89ec44) | runs/mwl_partition_closure.rst, runs/mwl_top_trial.rst |
+| top setup | 1.25 ns at SS, 5% OCV | WNS +25.2 ps after both ECO rounds and the threshold swap, sign-off's figure; SIGNOFF PASS | `signoff run signoff/mwl_top.toml -j 12 --record` at 0c79a2b, build of ab5ce78, runs/mwl_top_trial.rst |
+| hold in every mode at SS and FF | met after routing | partition +1.6 ps, every mode and corner (build of ed18322); top +2.9 ps at FF in both modes, +20.3 ps at SS (build of ab5ce78) | runs/mwl_partition_closure.rst, runs/mwl_top_trial.rst |
 | partition size | about 24,000 cells, TASKS 32 to 64 | 23,425 cells synthesized at TASKS = 32, 24,557 placed | runs/tasks_sizing.rst; build of 8e75867, runs/mwl_partition_rebuild.rst |
 | partition outline | 53% starting utilization | 149.472 x 135.000 um die (20,178.72 um2), core 149.472 x 132.840 um, 52.9% at the floorplan; fixed at RTL freeze and locked | runs/rtl_freeze.rst |
 | top outline | two rows of four, channels at most 12 um | 656.208 x 340.200 um die (223,241.96 um2), core 654.048 x 339.120 um, channels 11.664 um, spine 59.4 um; fixed at RTL freeze and locked | runs/mwl_top_place.rst, runs/rtl_freeze.rst |
 | first-wave latency | at most 10 cycles | 8 cycles (`bench_first_wave_cycles`) | `signoff run signoff/mwl_partition.toml --only lock,design,bench,mutants`, commit d1dca32 |
 | throughput | at least 7,990 waves per 1,000 cycles | 8,000 (`bench_waves_per_kcycle`) | `signoff run signoff/mwl_top.toml --only lock,design,bench,mutants`, commit d1dca32 |
 | mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 19 of 20; top 29 of 30 and 19 of 20; the survivors are listed with their reasons in doc/verification.rst | the same two runs, and every CI run |
-| SLVT share | at most 25% of cells | 6.35% partition (build of ed18322), 3.51% top (build of a89ec44), final databases | `make check-slvt` |
-| idle power | at most 15% of full load | 0.0557 (idle 4.320 mW, full load 77.550 mW) | `make check-power-ratio` on the sign-off netlists of ed18322 and a89ec44 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.39% VDD, 0.38% VSS (build of ed18322); top 0.84% VDD, 0.95% VSS (build of a89ec44, with the partition's drop behind each bump) | runs/mwl_partition_closure.rst, runs/mwl_top_trial.rst |
+| SLVT share | at most 25% of cells | 6.35% partition (build of ed18322), 3.47% top (build of ab5ce78), final databases | `make check-slvt` |
+| idle power | at most 15% of full load | 0.0557 (idle 4.317 mW, full load 77.545 mW) | `make check-power-ratio` on the sign-off netlists of ed18322 and ab5ce78 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.39% VDD, 0.38% VSS (build of ed18322); top 0.84% VDD, 0.95% VSS (build of ab5ce78, with the partition's drop behind each bump) | runs/mwl_partition_closure.rst, runs/mwl_top_trial.rst |
 | RC correlation | M2 to M6 within 10% of OpenRCX on the routed partition | met: worst M4 C +2.0%, every layer's resistance equal | `make check-rc`, routed partition of the build of ed18322, runs/rc_correlation.rst |
-| stage WNS | placement, clock tree and global route within 50 ps of signed-off WNS | partition, build of ed18322: +21.4, +36.7 and +30.7 ps against +19.2 ps in its PASS run, worst 17.5 ps off; top, build of a89ec44: +30.8, +3.2 and +31.1 ps against +30.6 ps in its OPEN run, worst 27.4 ps off; `make check-stage-wns` passes on both | runs/mwl_partition_closure.rst, runs/mwl_top_trial.rst |
+| stage WNS | placement, clock tree and global route within 50 ps of signed-off WNS | partition, build of ed18322: +21.4, +36.7 and +30.7 ps against +19.2 ps in its PASS run, worst 17.5 ps off; top, build of ab5ce78: +30.8, +3.2 and +31.1 ps against +25.2 ps in its PASS run, worst 22.0 ps off; `make check-stage-wns` passes on both | runs/mwl_partition_closure.rst, runs/mwl_top_trial.rst |
 
 ## Status
 
-**The partition is signed off; the top is not: its sign-off run is OPEN on two slew pins.** The partition's build of commit ed18322 gives SIGNOFF PASS with 28 checks passed (`signoff run signoff/mwl_partition.toml -j 7 --record` at 1b502a3): setup +19.2 ps at SS, hold +1.6 ps, no slew pin over (worst 0.289 ns), clock slew 47.4 ps, DRC 0, LVS, IR 0.39%, equivalence, gate-level simulation, coverage and mutants (runs/mwl_partition_closure.rst). The project's own partition checks pass on that build, each with its bad case failing: scan shift, reset-x, SLVT share, channels, floorplan, RC correlation and stage WNS.
+**Both levels are signed off, each in its own sign-off run; release 1.0 is not cut.** The partition's build of commit ed18322 gives SIGNOFF PASS with 28 checks passed (`signoff run signoff/mwl_partition.toml -j 7 --record` at 1b502a3): setup +19.2 ps at SS, hold +1.6 ps, no slew pin over (worst 0.289 ns), clock slew 47.4 ps, DRC 0, LVS, IR 0.39%, equivalence, gate-level simulation, coverage and mutants (runs/mwl_partition_closure.rst). The project's own partition checks pass on that build, each with its bad case failing: scan shift, reset-x, SLVT share, channels, floorplan, RC correlation and stage WNS.
 
-The partition's timing views now carry pin limits (commit 9c75ee2): each input a `max_transition` of the library's 320 ps less the partition's own wire from the pin (145 to 319 ps), each output a `max_capacitance` at the model's table range. Without them, 2,626 of the 5,160 partition input pins of the top read over 320 ps at SS, up to 2.17 ns, and no check judged them (doc/integration.rst, Pin limits of the partition's timing model).
+The partition's timing views carry pin limits (commit 9c75ee2): each input a `max_transition` of the library's 320 ps less the partition's own wire from the pin (145 to 319 ps), each output a `max_capacitance` at the model's table range. Without them, 2,626 of the 5,160 partition input pins of the top read over 320 ps at SS, up to 2.17 ns, and no check judged them (doc/integration.rst, Pin limits of the partition's timing model).
 
-The top of commit a89ec44, on those views of the signed-off partition, was built from synthesis through both ECO rounds and a threshold-voltage swap stage that closes the last round's setup paths without routing (12 threads). Its sign-off run (`signoff run signoff/mwl_top.toml -j 12 --record` at 25b6557) is SIGNOFF OPEN with 29 checks passed: setup +30.6 ps at SS, hold +8.3 ps at FF in both modes, port skew 34.2 ps, clock slew 52.1 ps at TT, IR 0.84% VDD and 0.95% VSS, DRC 0, LVS, levels on the partition's PASS run. Open: 2 pins over the slew limit at SS, `test_mode_port_buffer3628/A` at 0.4095 ns (its net is held constant in the ECO rounds' repair) and `fin_seq_q[34]$_DFFE_PP_/D` at 0.3273 ns (a partition output over the spine, taken over the limit by the last round's new wires); both are in `signoff/pending` (runs/mwl_top_trial.rst). The project's top checks pass on that build: scan shift, reset-x on the final netlists, SLVT share, channels, top floorplan, stage WNS, flat timing (setup +4.7 ps at SS, hold +2.2 ps at FF) and the idle power ratio (0.0557). The top of 02b4ce2, on views without pin limits, was signed off too (recorded, FAIL only on three pending rows that it no longer needed, and one slew pin).
+The top of commit ab5ce78, on those views of the signed-off partition, gives SIGNOFF PASS with 30 checks passed (`signoff run signoff/mwl_top.toml -j 12 --record` at 0c79a2b, 48 minutes): setup +25.2 ps at SS, hold +2.9 ps at FF in both modes and +20.3 ps at SS, no slew or capacitance pin over (worst `wire14520/A` 0.3181 ns against 0.32), port skew 32.6 ps, clock slew 49.2 ps at TT, IR 0.84% VDD and 0.95% VSS, DRC 0, LVS, levels on the partition's PASS run, power 303.2 mW at TT. It was built from the routed top of a89ec44 with both ECO rounds again: the top's ECO hook now buffers each partition output whose load is over the slew limit less its margin, and repairs once with the test enables' case analysis lifted, the two nets that the previous run left over the limit (runs/mwl_top_trial.rst). The project's top checks pass on that build: scan shift (72 chains), reset-x on the final netlists, SLVT share, channels, top floorplan, stage WNS, flat timing (setup +2.2 ps at SS, hold +2.9 ps at FF, both netlists and every partition copy's SPEF) and the idle power ratio (0.0557). `signoff/pending` is empty.
 
-Every open item is in `signoff/pending` with its figure. The hand-off set (`make handoff`) and its read-back (`make check-handoff`) ran on the partition of ed18322 and the top of a89ec44 (12 sessions pass; the top's setup and hold equal its sign-off run's, runs/handoff_readback.rst). Release 1.0 is not cut: it comes from a `make signoff` run that signs both levels off, which has not been run; the partition takes about 3 h 15 min to its views and the top about 2 h 50 min on them, so the whole run does not yet fit in six hours.
+The hand-off set (`make handoff`) and its read-back (`make check-handoff`) ran on the partition of ed18322 and the top of ab5ce78: 12 sessions pass, and every setup and hold figure of both levels equals its sign-off run's (runs/handoff_readback.rst). Release 1.0 is not cut: it comes from one `make signoff` run that builds and signs both levels off from a clean build folder, which has not been run. Its measured parts add up to about 8 h at 12 threads (partition to its views about 3 h 15 min, its sign-off 15 min, the top about 2 h 50 min with its hand-off, its sign-off about 50 min at 12 cores, the own checks about 40 min), over the six-hour aim and over one working session; the build folder's content stamps let a run that stops go on from the last stage whose inputs are unchanged.
+
+Weaknesses known and not yet fixed: the ECO rounds' repair leaves a long net behind the largest buffer near its slew limit (`wire14520/A`, 1.9 ps inside it at sign-off); the partition's input buffers stand far from their pins (`rst_n` 137 um, so its input limit is 145 ps and the top's placement builds a 15-repeater chain on it); the swap stage checks hold in func mode only (shift-mode hold passed at sign-off, +2.9 ps at FF); hold at FF is +2.9 ps at the top and +1.6 ps in the partition.
 
 **RTL freeze:** the RTL of both levels is frozen at commit cb3d7bb (runs/rtl_freeze.rst). A paced task needs 16G waves for eight waves per cycle, one record cycle more than the 8(2G - 1) of the first plan (see the review table, R4).
 
