@@ -91,8 +91,16 @@ Setup +19.2 ps at SS (``u_payload.front_first`` to ``u_payload.read_addr[1]``), 
 
 The project's own checks on this build (``make ... BLOCK=mwl_partition`` at ``1b502a3``): scan shift PASS (8 chains, 7,747 flops) and its bad case fails; reset-x PASS and its bad case fails; SLVT 6.35% of 30,190 cells PASS and its bad case fails; channels PASS and its bad case fails; floorplan PASS and its bad case fails; RC correlation on this build's routed database PASS (worst M4 C +2.0%, ``runs/rc_correlation.rst``) and its bad case fails; stage WNS PASS against this run (placement +21.4, clock tree +36.7, global route +30.7 ps against +19.2 ps, worst 17.5 ps off) and its bad case fails.
 
+Release bars on the same build: ``signoff run signoff/mwl_partition.toml -j 4 --release`` in the project checkout at ``74feeb3`` (15:43 to 16:14, 31 minutes beside the top's ECO rounds in another checkout), with the pending list empty:
+
+::
+
+    SIGNOFF PASS mwl_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared 16 figures with ``runs/signoff.csv`` and passed (the same setup +19.2 ps and hold +1.6 ps).
+
 Open
 ----
 
-- The partition is signed off on its own; the top has not yet been rebuilt on its views (see ``runs/mwl_top_trial.rst``), so the levels check at the top has not read this run.
+- The partition is signed off on its own, and the top of ``ab5ce78`` on its views is signed off with its levels check reading this run (``runs/mwl_top_trial.rst``).
 - Weak drivers with many loads are sized up only in the ECO rounds; global route does not yet do so before routing. The first round still took 99 minutes, most of it in four routing attempts.
