@@ -190,3 +190,41 @@ eco_buffer_partition_outputs $margin(slew) $block_output_buffer
 unset_case_analysis [get_ports $block(test_enable)]
 repair_design -slew_margin $margin(slew) -cap_margin $margin(slew)
 set_case_analysis 0 [get_ports $block(test_enable)]
+
+# nets that the repair leaves over the limit less its margin, whose drivers are already the largest
+# Some long nets keep a slew over the repair's target after repair_design and the size-up, driven
+# by the largest buffer: the second round of ab5ce78 left wire14520/A at 318.7 ps behind a BUFx24
+# over 166 um of wire, and sign-off read 318.1 ps against 320 ps. In a probe on that round's
+# database and extraction (outside make), a buffer halfway between the driver and its loads' centroid
+# took each of the three such nets under 110 ps on wires estimated from placement.
+size_up_slew_drivers $margin(slew)
+proc eco_split_slow_nets {margin_percent buffer_cell} {
+  set chip [ord::get_db_block]
+  set split 0
+  foreach entry [slew_over_nets [slew_target $margin_percent]] {
+    lassign $entry driver pin slew
+    set net [[$chip findITerm $pin] getNet]
+    if {[[[$chip findInst $driver] getMaster] isBlock]} {
+      continue
+    }
+    lassign [[$net getFirstOutput] getAvgXY] found x0 y0
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+    }
+    set x [ord::dbu_to_microns [expr {($x0 + $sum_x / $loads) / 2}]]
+    set y [ord::dbu_to_microns [expr {($y0 + $sum_y / $loads) / 2}]]
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name eco_split_ -location [list $x $y]
+    puts [format "eco: %s split at (%.1f, %.1f), %s at %.1f ps" [$net getName] $x $y $pin $slew]
+    incr split
+  }
+  puts "eco: $split nets split"
+}
+eco_split_slow_nets $margin(slew) BUFx12f_ASAP7_75t_L
