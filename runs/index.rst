@@ -59,6 +59,7 @@ cbf840e  mwl_top        32     second ECO round       -10.6   -10.6    +8.3 (FF)
 a89ec44  mwl_top        32     swap, sign-off         +30.6   0        +8.3 (FF)      0         0        35,681  sign-off OPEN, 29 passed: 2 slew pins
 ab5ce78  mwl_top        32     second ECO round       -19.2   n/a      +2.9 (FF)      0         0        35,690  routed, extracted; partition outputs buffered
 ab5ce78  mwl_top        32     swap, sign-off         +25.2   0        +2.9 (FF)      0         0        35,690  SIGNOFF PASS, 30 passed
+8ea750c  mwl_top        32     swap, sign-off         +28.2   0        +1.1 (FF)      0         0        35,669  SIGNOFF PASS (release bars), 31 passed
 =======  =============  =====  =====================  ======  =======  =============  ========  =======  ======  ====================================================
 
 The two ECO rows of this pass stopped before a routed result, so their WNS (the repair's estimate on partly new wires) is given as n/a, and DRC is the router's count of violations when it was stopped (runs/eco_rounds.rst). Rows marked trial ran on scripts that were changed before they were committed, and are kept for their diagnosis. The top's trial global route of this pass ran on the partition's views from before its ECO round, without the completion port buffers; its worst path, ``cpl2_valid`` into partition 2 (-88.4 ps), hung the partition pin on a chain down to the spine and back, which the port buffers in the edge strip now avoid. Its trial detailed route stalled at about 180 violations on M5 and M6 from the fifth iteration and was stopped. The top's trial clock tree ran on partition views written from the partition's global route. Its worst path, ``rr_ready`` through a 32-bit carry chain into the release count (-147.3 ps), led to the RTL change of the tracker that counts the registered handshake.

@@ -172,3 +172,23 @@ On the data of this run and the partition's PASS run, ``make check-flat-timing``
 ``make pictures`` drew ``runs/mwl_top_layout.png`` (the README's picture) from this build's final DEF and the partition's of ``ed18322``.
 
 Weakness left: the rounds' ``repair_design`` leaves a long net behind the largest buffer over its 288 ps target (``wire14520/A``, 166 um of wire behind a ``BUFx24``), and sign-off read it 1.9 ps inside the limit. A probe on the second round's database split each of the three such nets with a buffer halfway between driver and loads (under 110 ps on placement estimates); that step is not in this build.
+
+Long nets split in the ECO rounds (``8ea750c``)
+-----------------------------------------------
+
+The signed-off top of ``ab5ce78`` read ``wire14520/A`` at 0.3181 ns against 0.32 ns: the second round's ``repair_design`` and size-up had left three long nets over their 288 ps target behind ``BUFx24`` drivers, the largest there is (``wire14520/A`` 318.7 ps over 166 um of wire, ``wire7860/A`` 295.1 ps, ``wire11686/A`` 294.1 ps). A probe on that round's database and extraction (outside make) put a ``BUFx12f`` halfway between each driver and its loads' centroid, and the three nets read under 110 ps on wires estimated from placement. The top's hook now does so after its lifted repair and a size-up, for every net still over the target whose driver is not a partition (``8ea750c``).
+
+``make finish BLOCK=mwl_top`` from the same routed database in a checkout of its own (branch of ``0c79a2b`` with that commit, its own copy of the build folder; 14:52 to 16:36, 12 threads, beside CI and a partition sign-off run, so the rounds took longer):
+
+===================  ========  ============================================================================
+stage                time      result
+===================  ========  ============================================================================
+first ECO round      3,115 s   as in the build of ``ab5ce78`` up to the hook's repair; then 3 nets split (``net14521`` at 318.1 ps, ``net7861``, ``net11687``); 251 hold buffers; 38,876 nets routed again, clean in one attempt
+second ECO round     2,758 s   extracted setup -40.4 ps, hold +0.7 ps before its repair; no partition output, no net left over 288 ps after the lifted repair (6 buffers in 6 nets), none split; setup -40.4 to +15.1 ps by one pin swap; 29 hold buffers; 38,911 nets, clean in one attempt
+threshold swap       128 s     19 cells from LVT to SLVT on three paths (``u_steer.launch_done_q[3]``, ``u_tracker.entry[43].done``, ``fin_valid_q[3]``): setup -32.3 to +28.2 ps at SS, hold +1.1 ps at FF before and after
+finish               155 s     flow report at SS WNS +28.2 ps, 35,669 cells, 7,535.4 um2 of cells, SLVT 3.5%
+===================  ========  ============================================================================
+
+A probe on the final database and extraction read no slew or capacitance pin over its limit, setup +28.2 ps and hold +1.1 ps in func mode, +347.1 and +8.8 ps in shift mode.
+
+``signoff run signoff/mwl_top.toml -j 12 --release`` in that checkout (at ``b54172c``, the records of ``74feeb3`` merged in; 16:37 to 17:21, DRC 2,665 s): ``SIGNOFF PASS mwl_top: 31 passed; not applicable: frozen, antenna, faults``, with the release bars and the record check against the run of ``ab5ce78`` (16 figures within its bounds). Setup +28.2 ps at SS (``u_tracker.head[4]`` into the clock gate ``_29065_/ENA``), hold +1.1 ps at FF in both modes (the same ``u_intake`` path as before, 1.8 ps less) and +21.1 ps at SS; worst slew ``_26061_/A`` 0.2923 ns at SS against 0.32 ns (the split nets no longer lead); port skew 32.4 ps (clk) and 57.2 ps (hclk); clock slew 48.0 ps at TT; IR 0.95% VSS, 0.84% VDD; DRC 0; power 303.2 mW. The record stays that of ``ab5ce78``: a release-bar run cannot record. Own checks on this build pass (``make check-slvt``: 3.47% of 35,669 cells; ``check-channels``; ``check-floorplan-top``; ``check-reset-x`` on the final netlists, 123 s; ``check-scan``, 72 chains, 249 s).

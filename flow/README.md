@@ -35,7 +35,7 @@ The ECO stage repairs the routed block on its extracted parasitics. Extraction r
 
 The second round repairs what the first round's new wires left, since their parasitics could only be estimated in that round. A round with nothing to change writes its database unchanged.
 
-`repair_design` passes over two kinds of net that sign-off still judges: a net held constant by case analysis (the test enables in the mission mode's constraints) and a net driven by a hard block's output. The top's hook handles both ahead of the round's repair: it buffers each partition output whose worst load is over the limit less the slew margin at the partition's pin, and runs `repair_design` once with the test enables' case analysis lifted (`blocks/mwl_top/eco.tcl`; on the top of ab5ce78 these closed the last two slew pins, runs/mwl_top_trial.rst). The partition's rounds do not run these steps; its SRAM outputs and test enables read under the limit at its sign-off (worst slew 0.289 ns).
+`repair_design` passes over two kinds of net that sign-off still judges: a net held constant by case analysis (the test enables in the mission mode's constraints) and a net driven by a hard block's output. The top's hook handles both ahead of the round's repair: it buffers each partition output whose worst load is over the limit less the slew margin at the partition's pin, and runs `repair_design` once with the test enables' case analysis lifted (`blocks/mwl_top/eco.tcl`; on the top of ab5ce78 these closed the last two slew pins, runs/mwl_top_trial.rst). After that repair and a size-up, it splits each net still over the target whose driver is not a partition with a buffer halfway between the driver and its loads: `repair_design` also leaves a long net behind the largest buffer (on the top of ab5ce78, `wire14520/A` at 318.1 ps at sign-off; with the split, 8ea750c, the worst slew pin read 292.3 ps). The partition's rounds do not run these steps; its SRAM outputs and test enables read under the limit at its sign-off (worst slew 0.289 ns).
 
 ## A block's files
 
