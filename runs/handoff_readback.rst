@@ -141,3 +141,20 @@ shift  FF      +616.1     +2.9       23,314           0              0          
 =====  ======  =========  =========  ===============  =============  ===========  =====================
 
 Every figure equals sign-off's. Setup and hold TNS are 0 in every session.
+
+The top of ``8ea750c`` (split step; its release-bar run, runs/mwl_top_trial.rst)
+-------------------------------------------------------------------------------
+
+``make handoff BLOCK=mwl_top`` and ``make check-handoff`` in that build's checkout: ``PASS handoff_readback 12 sessions on mwl_partition, mwl_top``. The top's figures, each equal to its run's ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns``:
+
+=====  ======  =========  =========  ===============  =============  ===========
+mode   corner  setup WNS  hold WNS   timed endpoints  unconstrained  unannotated
+                ps         ps
+=====  ======  =========  =========  ===============  =============  ===========
+func   SS      +28.2      +21.1      23,234           0              0
+func   TT      +108.2     +15.5      23,234           0              0
+func   FF      +156.7     +1.1       23,234           0              0
+shift  SS      +359.1     +18.7      23,314           0              0
+shift  TT      +528.8     +15.5      23,314           0              0
+shift  FF      +619.6     +1.1       23,314           0              0
+=====  ======  =========  =========  ===============  =============  ===========

@@ -37,7 +37,7 @@ The top of commit ab5ce78, on those views of the signed-off partition, gives SIG
 
 The hand-off set (`make handoff`) and its read-back (`make check-handoff`) ran on the partition of ed18322 and the top of ab5ce78: 12 sessions pass, and every setup and hold figure of both levels equals its sign-off run's (runs/handoff_readback.rst). Release 1.0 is not cut: it comes from one `make signoff` run that builds and signs both levels off from a clean build folder, which has not been run. Its measured parts add up to about 8 h at 12 threads (partition to its views about 3 h 15 min, its sign-off 15 min, the top about 2 h 50 min with its hand-off, its sign-off about 50 min at 12 cores, the own checks about 40 min), over the six-hour aim and over one working session; the build folder's content stamps let a run that stops go on from the last stage whose inputs are unchanged.
 
-The flow at this commit adds one step to the top's ECO hook (8ea750c): a net that the rounds' repair leaves over its slew target behind the largest buffer gets a buffer halfway along (`wire14520/A` had stood 1.9 ps inside the limit in the run above). The top rebuilt with it from the same routed database passes sign-off with the release bars (`signoff run signoff/mwl_top.toml -j 12 --release`, 31 passed, record check against the run above within bounds): setup +28.2 ps, hold +1.1 ps at FF, worst slew 0.2923 ns (runs/mwl_top_trial.rst). Its scan, reset-x, SLVT, channel and floorplan checks pass; the figures of record stay those of ab5ce78, whose run was recorded.
+The flow at this commit adds one step to the top's ECO hook (8ea750c): a net that the rounds' repair leaves over its slew target behind the largest buffer gets a buffer halfway along (`wire14520/A` had stood 1.9 ps inside the limit in the run above). The top rebuilt with it from the same routed database passes sign-off with the release bars (`signoff run signoff/mwl_top.toml -j 12 --release`, 31 passed, record check against the run above within bounds): setup +28.2 ps, hold +1.1 ps at FF, worst slew 0.2923 ns (runs/mwl_top_trial.rst). Its scan, reset-x, SLVT, channel, floorplan, flat-timing (setup +3.4 ps, hold +1.1 ps) and power-ratio checks and its hand-off read-back pass; the figures of record stay those of ab5ce78, whose run was recorded.
 
 Weaknesses known and not yet fixed: the partition's input buffers stand far from their pins (`rst_n` 137 um, so its input limit is 145 ps and the top's placement builds a 15-repeater chain on it); the swap stage checks hold in func mode only (shift-mode hold passed at sign-off, +2.9 ps at FF); hold at FF is +2.9 ps at the top (+1.1 ps in the build with the split step) and +1.6 ps in the partition.
 
