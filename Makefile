@@ -2,7 +2,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 SIGNOFF_CORES ?= 4
 
-.PHONY: all ci test lock bench bench-mwl_partition bench-mwl_top early signoff
+.PHONY: all ci test lock bench bench-mwl_partition bench-mwl_top early signoff release-bars
 
 all: ci
 
@@ -39,3 +39,9 @@ test ci:
 # check of its levels reads the partition's own run, and then the project's own checks.
 signoff:
 	scripts/signoff.sh
+
+# the release bars on the build that make signoff left: nothing open, and every figure within the bounds
+# of the record that its sign-off runs wrote
+release-bars:
+	signoff run signoff/mwl_partition.toml --release -j $(SIGNOFF_CORES) --out build/signoff/mwl_partition.release
+	signoff run signoff/mwl_top.toml --release -j $(SIGNOFF_CORES) --out build/signoff/mwl_top.release

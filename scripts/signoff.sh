@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
-# Builds both levels from their sources to GDS, runs sign-off with the release bars at each level, and
-# the project's own checks.
+# Builds both levels from their sources to GDS, runs sign-off at each level with its figures recorded in
+# runs/signoff.csv, and the project's own checks. The release bars (make release-bars) come after it,
+# on the same build: they compare each level's figures with the record that this run writes, and
+# sign-off refuses --release together with --record.
 #
 # The top's layout needs only the partition's views, so the partition's sign-off and own checks run
 # beside it on the cores that the layout leaves (the layout stages use 12 threads, flow/blocks/*/setup.tcl).
 # The top's sign-off waits for the partition's, whose run its levels check reads, and the top's own
-# checks run beside it. A release run compares its figures with runs/signoff.csv, which a sign-off run
-# with --record writes: --release and --record cannot be combined.
+# checks run beside it.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 STEP_DIR=build/signoff_steps
@@ -20,7 +21,7 @@ start=$SECONDS
 # partition layout, then its sign-off and checks in a lane of their own
 step layout-partition make finish views handoff BLOCK=mwl_partition
 partition_lane() {
-  step signoff-partition signoff run signoff/mwl_partition.toml -j $side_cores --release
+  step signoff-partition signoff run signoff/mwl_partition.toml -j $side_cores --record
   touch $STEP_DIR/signoff-partition.done
   step scan-mwl_partition make check-scan BLOCK=mwl_partition SIM_THREADS=$side_cores
   step reset-x-mwl_partition make check-reset-x BLOCK=mwl_partition
@@ -67,7 +68,7 @@ top_pid=$!
 while [ ! -f $STEP_DIR/signoff-partition.done ] && kill -0 $partition_pid 2>/dev/null; do
   sleep 30
 done
-step signoff-top signoff run signoff/mwl_top.toml -j $top_cores --release
+step signoff-top signoff run signoff/mwl_top.toml -j $top_cores --record
 
 wait $partition_pid
 wait $top_pid

@@ -55,7 +55,8 @@ The project needs these tools on the PATH: `signoff` (the sign-off command, whic
 | `make check-handoff` | both levels' hand-off sets timed in fresh sessions from their own files |
 | `make layer-rc` | the flow's layer table, measured on the routed partition |
 | `make pictures` | the top's layout picture |
-| `make signoff` | both levels from their sources to GDS, `signoff run --release` at each level (its record check compares with runs/signoff.csv, which a run with `--record` wrote) and the project's own checks; the partition's sign-off and checks run beside the top's layout, the top's checks beside its sign-off |
+| `make signoff` | both levels from their sources to GDS, `signoff run --record` at each level and the project's own checks; the partition's sign-off and checks run beside the top's layout, the top's checks beside its sign-off |
+| `make release-bars` | `signoff run --release` at both levels on the build that `make signoff` left, each figure compared with the record that its run wrote (sign-off refuses `--release` with `--record`) |
 | `make model` | the two Murphi models (outside CI, about five minutes) |
 
 `build/` holds every generated file. Stages are redone when the content of their inputs changes.
