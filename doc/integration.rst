@@ -9,18 +9,18 @@ Every figure below is marked with the run that it comes from:
 run                    what it is
 =====================  ===================================================================================================
 final databases        the final database of each level, read by ``scripts/handoff/pin_map.tcl``: the partition from the
-                       build of commit ``1a7bde1``'s ECO with the stream of commit ``8ece7ac``, the top from the build of
-                       commit ``db89301``
-partition sign-off     ``signoff run signoff/mwl_partition.toml`` on that partition database (record: Top second pass and
-                       sign-off run)
-top sign-off           ``signoff run signoff/mwl_top.toml`` on that top database (same record)
-flat timing            ``make check-flat-timing`` on the data of both sign-off runs (same record)
+                       build of commit ``ed18322`` (record: Partition closure build), the top from the build with the
+                       split step of commit ``8ea750c`` on that partition's views (record: Top trial on the present flow)
+partition sign-off     ``signoff run signoff/mwl_partition.toml --record`` on that partition database, SIGNOFF PASS with
+                       28 checks passed (record: Partition closure build)
+top sign-off           ``signoff run signoff/mwl_top.toml --release`` on that top database, SIGNOFF PASS with 31 checks
+                       passed under the release bars (record: Top trial on the present flow)
+flat timing            ``make check-flat-timing`` on the data of both sign-off runs (record: Top trial on the present
+                       flow)
 hand-off               ``make handoff`` and ``make check-handoff`` on the same two databases (record: Hand-off read-back)
 =====================  ===================================================================================================
 
-Neither level is signed off. The partition's sign-off run is open on clock slew (60.339 ps at TT on one pin, limit 60 ps) and on 19 pins over the slew limit at SS. The top's run fails hold at FF by 7.0 ps on one tracker scan path, clock slew on 3 pins and 184 slew pins, and it came before the partition's run on its current GDS. The pending list of sign-off holds these misses with their figures.
-
-Since then the partition of the build of commit ``ed18322`` has been signed off on its own (SIGNOFF PASS: setup +19.2 ps at SS, hold +1.6 ps, IR drop 0.39% on VDD and 0.38% on VSS; record: Partition closure build), and so has a top on that partition's views with pin limits, the build of ``ab5ce78`` (SIGNOFF PASS: setup +25.2 ps at SS, hold +2.9 ps at FF in both modes, no pin over its slew or capacitance limit, IR drop 0.84% on VDD and 0.95% on VSS; record: Top trial on the present flow). Both levels' hand-off sets have been written from the databases of those two runs and read back, every setup and hold figure equal to sign-off's (record: Hand-off read-back). The signed-off pair comes from two sign-off runs, not yet from one ``make signoff`` run. The figures of the sections below stay those of the first pair above, which belong together, except where a section names a newer build.
+Each level is signed off in its own sign-off run. A second run of the partition, with the release bars, passes on the same build with the same setup and hold figures (SIGNOFF PASS, 29 checks passed; record: Partition closure build), and the top's levels check reads the partition's PASS run. Release 1.0 is not cut. It comes from one ``make signoff`` run that builds both levels from a clean build folder and signs them off together, and that run has not yet finished.
 
 Hand-off files
 --------------
@@ -51,20 +51,20 @@ Constraints by mode and corner
 
 The project's constraints count every port budget from the clock arrival at one register near the mean arrival of all registers, by a reference pin inside the block. An integrator's tools cannot use that pin, so each hand-off SDC carries every budget as a plain delay from the clock edge at the port, with the reference register's arrival at that corner added: its late arrival for a ``-max`` delay and its early arrival for a ``-min`` delay, which is how the timer takes a reference pin. The first lines of each SDC name the register and give both arrivals.
 
-That arrival differs by corner by far more than the 30 ps window of the clocks check (the top's clk reference is 722.2 ps late at SS and 434.8 ps at FF), so one SDC cannot serve every corner. Each SDC must be read with the Liberty and SPEF of its corner and with clocks propagated, which it sets. Read that way, the hand-off set gives the same setup and hold slack as the sign-off runs at every mode and corner of both levels (hand-off).
+That arrival differs by corner by far more than the 30 ps window of the clocks check (the top's clk reference is 733.2 ps late at SS and 445.1 ps at FF), so one SDC cannot serve every corner. Each SDC must be read with the Liberty and SPEF of its corner and with clocks propagated, which it sets. Read that way, the hand-off set gives the same setup and hold slack as the sign-off runs at every mode and corner of both levels (hand-off).
 
 ==========  ======  ======  ============================================  ================  ================
 level       clock   corner  reference register                            early arrival ps  late arrival ps
 ==========  ======  ======  ============================================  ================  ================
-partition   clk     SS      ``u_payload.buffer0[502]``                    341.5             392.8
-partition   clk     TT      ``u_granule_list.next_implied[94]``           251.8             285.7
-partition   clk     FF      ``u_granule_list.next_granule[750]``          199.5             227.5
-top         clk     SS      ``u_tracker.entry[11].contents[2]``           636.3             722.2
-top         clk     TT      ``pw_data_east[432]``                         475.9             539.5
-top         clk     FF      ``u_tracker.entry[20].contents[14]``          384.0             434.8
-top         hclk    SS      ``tasks_out_snapshot[15]``                    782.6             872.8
-top         hclk    TT      ``tasks_out_snapshot[15]``                    645.7             719.7
-top         hclk    FF      ``tasks_out_snapshot[15]``                    570.1             634.8
+partition   clk     SS      ``u_granule_list.next_granule[448]``          376.8             431.7
+partition   clk     TT      ``u_granule_list.next_granule[617]``          273.3             312.9
+partition   clk     FF      ``u_granule_list.next_granule[817]``          216.7             246.6
+top         clk     SS      ``u_tracker.entry[108].contents[4]``          645.4             733.2
+top         clk     TT      ``u_tracker.entry[97].contents[0]``           485.0             550.6
+top         clk     FF      ``u_tracker.entry[122].contents[26]``         392.9             445.1
+top         hclk    SS      ``ahb_hrdata[24]``                            107.9             126.5
+top         hclk    TT      ``ahb_hrdata[24]``                            80.8              94.4
+top         hclk    FF      ``ahb_hrdata[24]``                            65.5              76.1
 ==========  ======  ======  ============================================  ================  ================
 
 Both modes have the same reference registers and arrivals (hand-off).
@@ -77,10 +77,12 @@ The top's pins, read from its final database (final databases), lie on the four 
 ======  =====  =====  ==============================  ===========================================================================
 edge    layer  pins   span along the edge (um)        signals
 ======  =====  =====  ==============================  ===========================================================================
-west    M4     410    y = 140.448 to 199.776          ``ti_task_*``, ``ti_pay_valid``, ``ti_pay_first``, ``ti_pay_ready``, 112 bits
-                                                      of ``ti_pay_data``, ``ahb_*``, ``hclk``, ``hresetn``, ``rst_n``,
-                                                      ``scan_en``, ``test_mode``, 59 bits of ``scan_in``, 40 of ``scan_out``
-west    M6     445    y = 140.416 to 199.680          400 bits of ``ti_pay_data``, 13 of ``scan_in``, 32 of ``scan_out``
+west    M4     410    y = 140.448 to 199.776          ``ti_task_*``, ``ti_pay_valid``, ``ti_pay_first``, ``ti_pay_ready``, 144 bits
+                                                      of ``ti_pay_data``, ``ahb_*`` apart from ``ahb_haddr`` and 20 bits of
+                                                      ``ahb_hrdata``, ``hclk``, ``hresetn``, ``rst_n``, ``scan_en``,
+                                                      ``test_mode``, 59 bits of ``scan_in``, 40 of ``scan_out``
+west    M6     445    y = 140.416 to 199.680          368 bits of ``ti_pay_data``, ``ahb_haddr``, 20 bits of ``ahb_hrdata``, 13 of
+                                                      ``scan_in``, 32 of ``scan_out``
 east    M4     54     y = 167.520 to 172.608          ``rr_valid``, ``rr_data``, ``rr_ready``
 north   M5     1,461  x = 68.496 to 586.848           ``wave{k}_*`` and ``cpl{k}_*`` of k = 0 to 3 (365 each), ``clk``
 south   M5     1,460  x = 68.496 to 586.848           ``wave{k}_*`` and ``cpl{k}_*`` of k = 4 to 7 (365 each)
@@ -106,15 +108,15 @@ Clocks
 clock      pin                                 func period    shift period   mean arrival at the registers, SS,
                                                                              TT and FF (ps)
 =========  ==================================  =============  =============  =====================================
-``clk``    top: north, M5, x = 328.080 um      1.25 ns        10 ns          679.3, 507.7, 409.4 (top sign-off)
-``hclk``   top: west, M4, y = 173.184 um       2.5 ns, asyn-  10 ns          843.8, 694.0, 611.0 (top sign-off)
+``clk``    top: north, M5, x = 328.080 um      1.25 ns        10 ns          689.3, 517.8, 419.0 (top sign-off)
+``hclk``   top: west, M4, y = 174.336 um       2.5 ns, asyn-  10 ns          134.9, 100.1, 80.4 (top sign-off)
                                                chronous to
                                                clk
-``clk``    partition: inner edge, M5,          1.25 ns        10 ns          367.2, 268.8, 213.5 (partition
+``clk``    partition: inner edge, M5,          1.25 ns        10 ns          403.6, 293.1, 231.6 (partition
            x = 74.736 um                                                     sign-off)
 =========  ==================================  =============  =============  =====================================
 
-The pin positions come from the final databases. Uncertainty is 40 ps for setup and 8 ps for hold in both modes. At the top, each partition's ``clk`` comes from a root clock gate on the spine. The registers on port paths lie within 38.7 ps of the clk mean and 58.4 ps of the hclk mean at SS (top sign-off, against 62.5 and 125 ps).
+The pin positions come from the final databases. Uncertainty is 40 ps for setup and 8 ps for hold in both modes. At the top, each partition's ``clk`` comes from a root clock gate on the spine. The registers on port paths lie within 32.4 ps of the clk mean and 57.2 ps of the hclk mean at SS (top sign-off, against 62.5 and 125 ps).
 
 Resets
 ------
@@ -131,8 +133,8 @@ Static IR drop is at most 3% per rail, counted from the bumps, so the drop in th
 ==========  =====  ================  ==================  ==================  ===================
 level       share  limit at 0.63 V   drop on VDD         drop on VSS         run
 ==========  =====  ================  ==================  ==================  ===================
-partition   1.0%   6.3 mV            0.54%               0.44%               partition sign-off
-top         2.0%   12.6 mV           0.25%               0.28%               top sign-off
+partition   1.0%   6.3 mV            0.39%               0.38%               partition sign-off
+top         2.0%   12.6 mV           0.84%               0.95%               top sign-off
 ==========  =====  ================  ==================  ==================  ===================
 
 The analysis adds 4.0 mW for each 256x128 SRAM and 1.5 mW for each 128x64 SRAM (17.5 mW per partition), an assumption of the specification rather than a model of the macros.
@@ -145,7 +147,7 @@ The top's abstract obstructs M1 to M9 and the threshold-voltage layers over its 
 Port budgets
 ------------
 
-The external delays below are the time that the neighbours may use outside the block, counted from the mean clock arrival at the block's registers. In the hand-off SDC each ``-max`` input delay is the external delay plus the late arrival of the table above, each ``-min`` input delay the early arrival, each ``-max`` output delay the external delay less the late arrival and each ``-min`` output delay the early arrival negated. At SS in func mode, ``ti_task_valid`` thus reads 1222.2 ps (``-max``) and 636.3 ps (``-min``), and ``wave0_valid`` -42.2 ps and -636.3 ps (hand-off).
+The external delays below are the time that the neighbours may use outside the block, counted from the mean clock arrival at the block's registers. In the hand-off SDC each ``-max`` input delay is the external delay plus the late arrival of the table above, each ``-min`` input delay the early arrival, each ``-max`` output delay the external delay less the late arrival and each ``-min`` output delay the early arrival negated. At SS in func mode, ``ti_task_valid`` thus reads 1233.2 ps (``-max``) and 645.4 ps (``-min``), and ``wave0_valid`` -53.2 ps and -645.4 ps (hand-off).
 
 =========================================  ======  ==================  ================  =========
 top ports                                  clock   func, max           func, min         shift
@@ -177,55 +179,25 @@ Every ``-min`` delay of the partition is 0. The partition's budgets split each p
 Pin limits of the partition's timing model
 ------------------------------------------
 
-``write_timing_model`` writes no limits on the model's pins, so the views step adds them after the model (``flow/lib/views.tcl``). Each input carries a ``max_transition``: the library's 320 ps less what the partition's own wire from that pin adds to the slew at its loads, measured on the final extraction at that corner with a 240 ps ramp at the pin. On the partition of the build of ``ed18322`` the limits run from 145 ps (``rst_n``, whose input buffer stands 137 um from its pin) to 319 ps, median 239 ps, over 645 inputs, at each corner (views step of the top's build of ``9c75ee2``). An input driven within its limit keeps every load inside the partition within the library's limit. Each output carries a ``max_capacitance`` of 92.16 fF, the largest load of its delay tables. The model's setup and hold constraints at the inputs are single values taken at a sharp edge, so an edge near its limit makes data later inside the partition than the model says; flat timing (below) reads the real edges.
-
-Views written before ``9c75ee2`` carried no such limits: on the top's build of ``02b4ce2``, after its first ECO round, 2,626 of the 5,160 partition input pins read over 320 ps at SS, up to 2.17 ns, and neither the flow's repair nor sign-off judged them.
+``write_timing_model`` writes no limits on the model's pins, so the views step adds them after the model (``flow/lib/views.tcl``). Each input carries a ``max_transition``: the library's 320 ps less what the partition's own wire from that pin adds to the slew at its loads, measured on the final extraction at that corner with a 240 ps ramp at the pin. On the partition's views that the top was built on and signed off with, the limits run from 145 ps at SS and TT and 144 ps at FF (``pw_data[253]``, whose input buffer stands about 143 um from its pin) to 319 ps, median 239 ps, over 645 inputs (hand-off). An input driven within its limit keeps every load inside the partition within the library's limit. Each output carries a ``max_capacitance`` of 92.16 fF, the largest load of its delay tables. The model's setup and hold constraints at the inputs are single values taken at a sharp edge, so an edge near its limit makes data later inside the partition than the model says. Flat timing (below) reads the real edges.
 
 Timing on the partition's views and flat
 ----------------------------------------
 
 Sign-off times the top with each partition as its Liberty model, which leaves out the paths inside the partitions. The flat timing check times the same build with the partition's netlist and parasitics under each copy, and counts the port budgets from the mean over every register, the partitions' included.
 
+On the pair above the flat check passes:
+
 ======  ======  =====  ================================  ================
 mode    corner  check  top on partition views (top       flat (flat
                        sign-off and hand-off) ps         timing) ps
 ======  ======  =====  ================================  ================
-func    SS      setup  +24.6                             +1.9
-func    SS      hold   +17.1                             +17.1
-func    FF      hold   -7.0                              -7.0
-shift   SS      setup  +361.5                            +350.0
-shift   SS      hold   +15.8                             +3.5
-shift   FF      hold   -7.0                              -7.0
+func    SS      setup  +28.2                             +3.4
+func    SS      hold   +21.1                             +21.1
+func    FF      hold   +1.1                              +1.1
+shift   SS      setup  +359.1                            +331.5
+shift   SS      hold   +18.7                             +21.1
+shift   FF      hold   +1.1                              +1.1
 ======  ======  =====  ================================  ================
 
-On the newer pair, the top of ``a89ec44`` (sign-off OPEN on two slew pins) on the views with pin limits of the partition of ``ed18322`` (SIGNOFF PASS), the flat check passes and lies below the top on the partition's views by up to 30.4 ps of setup and 6.1 ps of hold (records: Top trial on the present flow, Hand-off read-back):
-
-======  ======  =====  ================================  ================
-mode    corner  check  top on partition views (top       flat (flat
-                       sign-off) ps                      timing) ps
-======  ======  =====  ================================  ================
-func    SS      setup  +30.6                             +4.7
-func    SS      hold   +19.5                             +19.5
-func    FF      hold   +8.3                              +2.2
-shift   SS      setup  +362.1                            +331.7
-shift   SS      hold   +14.9                             +19.5
-shift   FF      hold   +8.3                              +2.2
-======  ======  =====  ================================  ================
-
-The flat setup of +1.9 ps in func mode at SS is the worst path inside each partition (``u_payload.front_first`` to ``u_payload.read_addr[2]``), which the partition's sign-off reports too. The hold miss at FF is the same tracker scan path in both. In shift mode at SS the flat run finds 12.3 ps less hold, on ``scan_in[3]`` into partition 0 and ``scan_in[35]`` into partition 4. At FF in shift mode the top on the partition's views misses hold on 5 endpoints by 10.2 ps in all, three of them on ``scan_in`` into partitions 0 and 4 (-1.1 ps at worst, hand-off).
-
-On the signed-off pair, the top of ``ab5ce78`` (SIGNOFF PASS) on the views with pin limits of the partition of ``ed18322`` (SIGNOFF PASS), the flat check passes (``make check-flat-timing`` on the data of both runs; record: Top trial on the present flow):
-
-======  ======  =====  ================================  ================
-mode    corner  check  top on partition views (top       flat (flat
-                       sign-off) ps                      timing) ps
-======  ======  =====  ================================  ================
-func    SS      setup  +25.2                             +2.2
-func    SS      hold   +20.3                             +20.3
-func    FF      hold   +2.9                              +2.9
-shift   SS      setup  +362.7                            +332.3
-shift   SS      hold   +20.2                             +20.3
-shift   FF      hold   +2.9                              +2.9
-======  ======  =====  ================================  ================
-
-The top's sign-off figures here count recovery checks with setup, as sign-off's figures do (``rst_n`` into ``core_rst_n`` is the worst in shift mode at SS). The flat run's worst setup path in func mode at SS is the input ``cpl3_valid`` into ``u_gates.cpl_valid_q[3]`` (+2.2 ps), the same endpoint as sign-off's worst at TT and FF: the SDC counts input budgets from the mean clock arrival at the registers, which in the flat netlist takes in the partitions' own registers and lies 30.4 ps later (761.2 against 730.8 ps at SS).
+The top's figures count recovery checks with setup, as sign-off's figures do, so its setup in shift mode at SS is the recovery check from ``rst_n`` into ``core_rst_n``. The flat run counts the port budgets from ``u_partition7/u_slot_table.chain_tail_all[113]``, whose clock arrives at 760.8 ps at SS, 27.6 ps later than the top's own reference register (733.2 ps), so every input budget starts 27.6 ps later. That is the whole difference in the recovery check of ``rst_n``. The flat run's worst setup paths in func mode at SS are inputs, ``cpl7_credit`` into ``u_gates.cpl_credit_q[7]`` (+3.4 ps) and ``cpl3_valid`` into ``u_gates.cpl_valid_q[3]`` (+3.9 ps), while the top's worst is ``u_tracker.head[4]`` into the enable of a clock gate (+28.2 ps). In shift mode at SS the top's worst hold path is the input ``scan_in[64]`` into ``u_gates.gate[4].u_gate.enable`` (+18.7 ps), and the flat run's is the same path as in func mode, ``pw_data_west[368]`` into ``u_gates.gate[5].u_gate.enable`` (+21.1 ps).
