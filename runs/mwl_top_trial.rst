@@ -192,3 +192,8 @@ finish               155 s     flow report at SS WNS +28.2 ps, 35,669 cells, 7,5
 A probe on the final database and extraction read no slew or capacitance pin over its limit, setup +28.2 ps and hold +1.1 ps in func mode, +347.1 and +8.8 ps in shift mode.
 
 ``signoff run signoff/mwl_top.toml -j 12 --release`` in that checkout (at ``b54172c``, the records of ``74feeb3`` merged in; 16:37 to 17:21, DRC 2,665 s): ``SIGNOFF PASS mwl_top: 31 passed; not applicable: frozen, antenna, faults``, with the release bars and the record check against the run of ``ab5ce78`` (16 figures within its bounds). Setup +28.2 ps at SS (``u_tracker.head[4]`` into the clock gate ``_29065_/ENA``), hold +1.1 ps at FF in both modes (the same ``u_intake`` path as before, 1.8 ps less) and +21.1 ps at SS; worst slew ``_26061_/A`` 0.2923 ns at SS against 0.32 ns (the split nets no longer lead); port skew 32.4 ps (clk) and 57.2 ps (hclk); clock slew 48.0 ps at TT; IR 0.95% VSS, 0.84% VDD; DRC 0; power 303.2 mW. The record stays that of ``ab5ce78``: a release-bar run cannot record. Own checks on this build pass (``make check-slvt``: 3.47% of 35,669 cells; ``check-channels``; ``check-floorplan-top``; ``check-reset-x`` on the final netlists, 123 s; ``check-scan``, 72 chains, 249 s), and so do ``make check-flat-timing`` (setup +3.4 ps at SS, hold +1.1 ps at FF, both modes) and ``make check-power-ratio`` (0.0557; idle 4.317 mW, full load 77.546 mW) on the data of this run and the partition's; ``make handoff`` and ``make check-handoff`` pass, every figure equal to this run's (runs/handoff_readback.rst).
+
+Correction
+----------
+
+The views of the partition of ``ed18322`` give ``rst_n`` a ``max_transition`` of 234 ps at SS and TT (233 ps at FF). The lowest input limit, 145 ps at SS and TT and 144 ps at FF, is on ``pw_data[253]``, whose input buffer stands about 143 um from its pin. The sections above that give 145 ps for ``rst_n`` are wrong on that figure; the 15-repeater chain on the top's reset net is as reported.

@@ -39,7 +39,7 @@ The hand-off set (`make handoff`) and its read-back (`make check-handoff`) ran o
 
 The flow at this commit adds one step to the top's ECO hook (8ea750c): a net that the rounds' repair leaves over its slew target behind the largest buffer gets a buffer halfway along (`wire14520/A` had stood 1.9 ps inside the limit in the run above). The top rebuilt with it from the same routed database passes sign-off with the release bars (`signoff run signoff/mwl_top.toml -j 12 --release`, 31 passed, record check against the run above within bounds): setup +28.2 ps, hold +1.1 ps at FF, worst slew 0.2923 ns (runs/mwl_top_trial.rst). Its scan, reset-x, SLVT, channel, floorplan, flat-timing (setup +3.4 ps, hold +1.1 ps) and power-ratio checks and its hand-off read-back pass; the figures of record stay those of ab5ce78, whose run was recorded.
 
-Weaknesses known and not yet fixed: the partition's input buffers stand far from their pins (`rst_n` 137 um, so its input limit is 145 ps and the top's placement builds a 15-repeater chain on it); the swap stage checks hold in func mode only (shift-mode hold passed at sign-off, +2.9 ps at FF); hold at FF is +2.9 ps at the top (+1.1 ps in the build with the split step) and +1.6 ps in the partition.
+Weaknesses known and not yet fixed: the partition's port buffers stand a median 111 um from their pins (`pw_data[253]` about 143 um, so its input limit is 145 ps; `rst_n` 137 um, limit 234 ps), and the top's reset net runs through a chain of 15 repeaters to the partitions' `rst_n` pins, with the reset path into `u_steer.launch_done_q[3]` at the head of the setup list; the swap stage checks hold in func mode only (shift-mode hold passed at sign-off, +2.9 ps at FF); hold at FF is +2.9 ps at the top (+1.1 ps in the build with the split step) and +1.6 ps in the partition.
 
 **RTL freeze:** the RTL of both levels is frozen at commit cb3d7bb (runs/rtl_freeze.rst). A paced task needs 16G waves for eight waves per cycle, one record cycle more than the 8(2G - 1) of the first plan (see the review table, R4).
 
