@@ -28,3 +28,10 @@ first ECO round               extracted setup +15.5 ps, hold -3.9 ps; 6 ports bu
                               (55.7 ps), 42 buffers in 30 nets and 7 drivers sized up for slew, 100 hold
                               buffers; 6,105 nets routed again
 ==================  ========  ==============================================================================
+
+The first ECO round took four routing attempts, as on the build of ``ed18322``: the first stopped on DRT-1231 and listed 6,110 nets, the second routed them in 25 iterations and left 4 nets, the third stopped at once, and the fourth routed the 166 nets that it listed clean. The second round began at 23:04 with the same decisions as that build's (one leaf split at 56.2 ps, 1,995 nets to route again).
+
+Status
+------
+
+At 23:30, 3 h 19 min into the run, the partition's second ECO round was routing. The finish, the views and the hand-off set of the partition, the whole top, both sign-off runs and the own checks were still to come. The measured parts of the rest (the second round about 48 min, the top about 2 h 50 min with its hand-off, its sign-off about 50 min, the partition's sign-off and checks beside the top) bring the run to about 7 h 10 min, more than one session allows, so it goes on from its last finished stage in the same build folder at the same commit.

@@ -35,7 +35,7 @@ The partition's timing views carry pin limits (commit 9c75ee2): each input a `ma
 
 The top of commit ab5ce78, on those views of the signed-off partition, gives SIGNOFF PASS with 30 checks passed (`signoff run signoff/mwl_top.toml -j 12 --record` at 0c79a2b, 48 minutes): setup +25.2 ps at SS, hold +2.9 ps at FF in both modes and +20.3 ps at SS, no slew or capacitance pin over (worst `wire14520/A` 0.3181 ns against 0.32), port skew 32.6 ps, clock slew 49.2 ps at TT, IR 0.84% VDD and 0.95% VSS, DRC 0, LVS, levels on the partition's PASS run, power 303.2 mW at TT. It was built from the routed top of a89ec44 with both ECO rounds again: the top's ECO hook now buffers each partition output whose load is over the slew limit less its margin, and repairs once with the test enables' case analysis lifted, the two nets that the previous run left over the limit (runs/mwl_top_trial.rst). The project's top checks pass on that build: scan shift (72 chains), reset-x on the final netlists, SLVT share, channels, top floorplan, stage WNS, flat timing (setup +2.2 ps at SS, hold +2.9 ps at FF, both netlists and every partition copy's SPEF) and the idle power ratio (0.0557). `signoff/pending` is empty.
 
-The hand-off set (`make handoff`) and its read-back (`make check-handoff`) ran on the partition of ed18322 and the top of ab5ce78: 12 sessions pass, and every setup and hold figure of both levels equals its sign-off run's (runs/handoff_readback.rst). Release 1.0 is not cut: it comes from one `make signoff` run that builds and signs both levels off from a clean build folder, which has not been run. Its measured parts add up to about 8 h at 12 threads (partition to its views about 3 h 15 min, its sign-off 15 min, the top about 2 h 50 min with its hand-off, its sign-off about 50 min at 12 cores, the own checks about 40 min), over the six-hour aim and over one working session; the build folder's content stamps let a run that stops go on from the last stage whose inputs are unchanged.
+The hand-off set (`make handoff`) and its read-back (`make check-handoff`) ran on the partition of ed18322 and the top of ab5ce78: 12 sessions pass, and every setup and hold figure of both levels equals its sign-off run's (runs/handoff_readback.rst). Release 1.0 is not cut: it comes from one `make signoff` run that builds and signs both levels off from a clean build folder. That run was started at commit 5b0fd00, whose flow files are those of the two signed-off builds, in a checkout of its own with an empty build folder (runs/release_run.rst). It repeats the partition of ed18322 so far: the synthesized netlist and the placed DEF are byte for byte the same, and so are the stage figures and the first ECO round's decisions. Synthesis to detailed routing took 69 min and the first ECO round 92 min; when this was written the partition's second ECO round was running, and the top, both sign-off runs and the own checks were still to come. The measured parts of such a run add up to about 7 h at 12 threads with the partition's sign-off and checks beside the top's layout and the top's checks beside its sign-off, over the six-hour aim, so the run goes on from its last finished stage in a later session (the build folder's content stamps allow that). A trial of faster ECO rounds and of port buffers at the partition's pins is recorded in runs/partition_port_buffers.rst: with the last round repairing to 3 ps and 3% it would have routed 370 nets again in place of 1,995, but the port buffers at the pins cost the partition 47 ps at global route, so neither change is on the main line yet.
 
 The flow at this commit adds one step to the top's ECO hook (8ea750c): a net that the rounds' repair leaves over its slew target behind the largest buffer gets a buffer halfway along (`wire14520/A` had stood 1.9 ps inside the limit in the run above). The top rebuilt with it from the same routed database passes sign-off with the release bars (`signoff run signoff/mwl_top.toml -j 12 --release`, 31 passed, record check against the run above within bounds): setup +28.2 ps, hold +1.1 ps at FF, worst slew 0.2923 ns (runs/mwl_top_trial.rst). Its scan, reset-x, SLVT, channel, floorplan, flat-timing (setup +3.4 ps, hold +1.1 ps) and power-ratio checks and its hand-off read-back pass; the figures of record stay those of ab5ce78, whose run was recorded.
 
