@@ -35,3 +35,5 @@ Status
 ------
 
 At 23:30, 3 h 19 min into the run, the partition's second ECO round was routing. The finish, the views and the hand-off set of the partition, the whole top, both sign-off runs and the own checks were still to come. The measured parts of the rest (the second round about 48 min, the top about 2 h 50 min with its hand-off, its sign-off about 50 min, the partition's sign-off and checks beside the top) bring the run to about 7 h 10 min, more than one session allows, so it goes on from its last finished stage in the same build folder at the same commit.
+
+At 23:59 the partition's layout stages had all finished: the second ECO round in 3,384 s (routed clean in one attempt), finish in 149 s, the views in 10 to 79 s each. Its final database is byte for byte that of the signed-off build of ``ed18322`` (SHA-256 ``61ad99f5fb71fe93...``); the GDS differs only in its header's date. The partition's hand-off set was being written, and the top's layout came next.
