@@ -69,6 +69,10 @@ while [ ! -f $STEP_DIR/signoff-partition.done ] && kill -0 $partition_pid 2>/dev
   sleep 30
 done
 step signoff-top signoff run signoff/mwl_top.toml -j $top_cores --record
+# the top's stage WNS against the run just made
+top_stages="STAGE_REPORTS=build/mwl_top STAGE_SIGNOFF=build/signoff/mwl_top/report.json"
+step stage-wns-top make check-stage-wns $top_stages STAGE_LAYOUT=build/mwl_top/final.odb
+step stage-wns-top-check-fails make check-stage-wns-bad $top_stages STAGE_OUT=build/checks/stage_wns_top
 
 wait $partition_pid
 wait $top_pid
