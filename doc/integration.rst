@@ -20,7 +20,7 @@ flat timing            ``make check-flat-timing`` on the data of both sign-off r
 hand-off               ``make handoff`` and ``make check-handoff`` on the same two databases (record: Hand-off read-back)
 =====================  ===================================================================================================
 
-Each level is signed off in its own sign-off run. A second run of the partition, with the release bars, passes on the same build with the same setup and hold figures (SIGNOFF PASS, 29 checks passed; record: Partition closure build), and the top's levels check reads the partition's PASS run. Release 1.0 is not cut. It comes from one ``make signoff`` run that builds both levels from a clean build folder and signs them off together, and that run has not yet finished.
+Release 1.0 is commit ``5b0fd00``. Its one ``make signoff`` run, which built both levels from an empty build folder, wrote final databases byte for byte equal to the two above (partition SHA-256 ``61ad99f5fb71fe93...``, top ``52181151eba12e67...``), and signed them off: the partition with SIGNOFF PASS, 28 checks passed, the top with SIGNOFF PASS, 30 checks passed, on the same setup and hold figures; its own checks, flat timing and the hand-off read-back passed again (record: Release run). Every figure below therefore holds for release 1.0. The partition passes the release bars on that build as well (SIGNOFF PASS, 29 checks passed).
 
 Hand-off files
 --------------

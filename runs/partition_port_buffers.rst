@@ -35,4 +35,6 @@ Top placement with its own port buffers at the pins (the same trial before the s
 Last-round margins on the release run
 -------------------------------------
 
-The trial's ECO script was run as a last round, up to its routing, on the first-round database of the release run (which equals that of ``ed18322``) in a folder of its own. It read setup +0.7 ps and hold +7.6 ps, inserted 2 buffers in 3 nets and sized up three ``OR4x1`` drivers for slew (425.2, 344.2 and 310.9 ps against the guard of 310.4 ps), found no setup or hold endpoint to repair, and listed 370 nets to route again, against 1,995 nets (20 hold buffers, 10 slew buffers) for the second round at the present margins. Its routing was not run.
+The trial's ECO script was run as a last round, up to its routing, on the first-round database of the release run (which equals that of ``ed18322``) in a folder of its own. It read setup +0.7 ps and hold +7.6 ps, inserted 2 buffers in 3 nets and sized up three ``OR4x1`` drivers for slew (425.2, 344.2 and 310.9 ps against the guard of 310.4 ps), found no setup or hold endpoint to repair, and listed 370 nets to route again, against 1,995 nets (20 hold buffers, 10 slew buffers) for the second round at the present margins.
+
+A second run of the same probe then routed it and finished it: the trial branch's ``flow/lib/eco.tcl`` and ``flow/lib/finish.tcl`` run by ``openroad`` directly, with a wrapper that holds the thread count at 3 (the flow pins 12), niced, beside the release run's top layout. The route was clean in one attempt: 15 iterations, 41 min 51 s of wall time and 2 h 15 min of CPU time, against 49 min 9 s and 3 h 14 min of CPU time at 12 threads for the release run's second round (1,995 nets, 20 iterations). The router's passes over the whole partition cost most of that time however few nets are taken up, so the smaller round saves about a third of the router's CPU time, not the five sixths that the net count suggests. The finish stage read +22.7 ps (the release run's +19.2 ps). ``signoff run signoff/mwl_partition.toml --only timing,electrical,routing -j 3`` on the probe's final database, in a checkout of ``5b0fd00`` with its own build folder: SIGNOFF PARTIAL, 9 passed, none failed; setup +22.7 ps at SS, hold +1.2 ps (the release run's +1.6 ps), slew, capacitance, routing, clocks and constraints passed. The 3 ps hold margin takes 0.4 ps off the thinnest figure of the partition, and the time saved is about 15 minutes of the round at 12 threads (estimated from the CPU time, not measured at 12 threads), so the change is not taken on this evidence alone.

@@ -12,7 +12,7 @@ Run
 
 ========  ================================================================
 database  ``build/mwl_partition/routed.odb`` (sha256 ``c51f7a1296acd2a1``)
-checkout  commit 1b502a3 with uncommitted changes
+checkout  commit 5b0fd00
 result    PASS: M2 to M6 within 10%, worst M4 C +2.0%
 ========  ================================================================
 
