@@ -97,7 +97,7 @@ Release bars
 ``make release-bars`` runs both levels one after the other at ``-j 4``; in this run each level was started by hand with the same command at more cores, as soon as its recorded run had ended:
 
 - ``signoff run signoff/mwl_partition.toml --release -j 3 --out build/signoff/mwl_partition.release``, 01:22:47 to 02:10, beside the top's layout: **SIGNOFF PASS mwl_partition: 29 passed**; the record check compared 16 figures with the record of this run and passed.
-- ``signoff run signoff/mwl_top.toml --release -j 10 --out build/signoff/mwl_top.release``, started at 05:30:38, as soon as the top's recorded run had ended, beside the last of the top's own checks: still going when this was written.
+- ``signoff run signoff/mwl_top.toml --release -j 10 --out build/signoff/mwl_top.release``, started at 05:30:38, as soon as the top's recorded run had ended, beside the last of the top's own checks. It was stopped at 06:02 (the time set aside for this work ended before it could finish), with 26 checks passed, none failed, frozen and antenna not applicable, and DRC, mutants, levels, goals, faults and the record check not yet reported; its DRC had run about half of its windows. No top release-bar verdict is therefore written on this build folder. The same final database, byte for byte, passed the release bars at ``8ea750c`` (SIGNOFF PASS, 31 passed, its record check against the run of ``ab5ce78`` within bounds; runs/mwl_top_trial.rst); against this run's record, whose figures equal those of that run, the run is still to be made (about 75 minutes at ``-j 10``).
 
 Wall time
 ---------
