@@ -20,7 +20,7 @@ flat timing            ``make check-flat-timing`` on the data of both sign-off r
 hand-off               ``make handoff`` and ``make check-handoff`` on the same two databases (record: Hand-off read-back)
 =====================  ===================================================================================================
 
-Release 1.0 is commit ``5b0fd00``. Its one ``make signoff`` run, which built both levels from an empty build folder, wrote final databases byte for byte equal to the two above (partition SHA-256 ``61ad99f5fb71fe93...``, top ``52181151eba12e67...``), and signed them off: the partition with SIGNOFF PASS, 28 checks passed, the top with SIGNOFF PASS, 30 checks passed, on the same setup and hold figures; its own checks, flat timing and the hand-off read-back passed again (record: Release run). Every figure below therefore holds for release 1.0. The partition passes the release bars on that build as well (SIGNOFF PASS, 29 checks passed); the top's release-bar run on that build was stopped before its end (26 checks passed, none failed), and the same top database passed them at ``8ea750c`` (top sign-off above).
+Release 1.0 is commit ``5b0fd00``. Its one ``make signoff`` run, which built both levels from an empty build folder, wrote final databases byte for byte equal to the two above (partition SHA-256 ``61ad99f5fb71fe93...``, top ``52181151eba12e67...``), and signed them off: the partition with SIGNOFF PASS, 28 checks passed, the top with SIGNOFF PASS, 30 checks passed, on the same setup and hold figures; its own checks, flat timing and the hand-off read-back passed again (record: Release run). Every figure below therefore holds for release 1.0. The partition passes the release bars on that build as well (SIGNOFF PASS, 29 checks passed); so does the top (SIGNOFF PASS, 31 checks passed, the record check equal), as the same top database did at ``8ea750c`` (top sign-off above).
 
 Hand-off files
 --------------

@@ -62,6 +62,8 @@ ab5ce78  mwl_top        32     swap, sign-off         +25.2   0        +2.9 (FF)
 8ea750c  mwl_top        32     swap, sign-off         +28.2   0        +1.1 (FF)      0         0        35,669  SIGNOFF PASS (release bars), 31 passed
 0235ec0  mwl_partition  32     global route           -16.5   -18.2    not run        0         not run  31,005  trial: port buffers at pins, adjustment 0.22
 5b0fd00  mwl_partition  32     first ECO round        +15.5   0        -3.9 (FF)      0         0        n/a     release run; extracted before repair; 5,546 s
+5b0fd00  mwl_partition  32     second ECO, sign-off   +19.2   0        +1.6 (FF)      0         0        30,190  release 1.0: SIGNOFF PASS, 28; release bars 29
+5b0fd00  mwl_top        32     swap, sign-off         +28.2   0        +1.1 (FF)      0         0        35,669  release 1.0: SIGNOFF PASS, 30; release bars 31
 =======  =============  =====  =====================  ======  =======  =============  ========  =======  ======  ====================================================
 
 The two ECO rows of this pass stopped before a routed result, so their WNS (the repair's estimate on partly new wires) is given as n/a, and DRC is the router's count of violations when it was stopped (runs/eco_rounds.rst). Rows marked trial ran on scripts that were changed before they were committed, and are kept for their diagnosis. The top's trial global route of this pass ran on the partition's views from before its ECO round, without the completion port buffers; its worst path, ``cpl2_valid`` into partition 2 (-88.4 ps), hung the partition pin on a chain down to the spine and back, which the port buffers in the edge strip now avoid. Its trial detailed route stalled at about 180 violations on M5 and M6 from the fifth iteration and was stopped. The top's trial clock tree ran on partition views written from the partition's global route. Its worst path, ``rr_ready`` through a 32-bit carry chain into the release count (-147.3 ps), led to the RTL change of the tracker that counts the registered handshake.

@@ -89,7 +89,7 @@ Top sign-off and own checks
 
 These equal, figure for figure, the run with the release bars on the top of ``8ea750c`` (runs/mwl_top_trial.rst), whose final database this run's is.
 
-The top's own checks, in the lane beside it (``build/signoff_steps/top_lane.out``): scan shift (362 s), reset-x on the final netlists (203 s), SLVT share 3.47% (1,239 of 35,669 cells), channels, top floorplan, flat timing (both netlists and every partition copy's SPEF: setup +3.4 ps at SS, hold +1.1 ps at FF, 1,171 s), idle power ratio 0.0557 (idle 4.317 mW, full load 77.546 mW, 766 s) and the hand-off read-back (12 sessions, 840 s) all pass. ``make signoff`` runs the stage-WNS check on the partition only; run by hand on the top's reports against this run (``make check-stage-wns STAGE_REPORTS=build/mwl_top STAGE_SIGNOFF=build/signoff/mwl_top/report.json STAGE_LAYOUT=build/mwl_top/final.odb``), it passes: placement +30.8, clock tree +3.2 and global route +31.1 ps against +28.2 ps, worst 25.0 ps off (limit 50); its bad case (``make check-stage-wns-bad`` with the same reports and ``STAGE_OUT=build/checks/stage_wns_top``, the clock-tree figure moved by 60 ps) fails it as it must (``FAIL stage_wns worst cts +60.0 ps``). ``scripts/signoff.sh`` now runs both after the top's sign-off; that script was run once with ``make`` and ``signoff`` replaced by stubs (32 steps), and not yet for real.
+The top's own checks, in the lane beside it (``build/signoff_steps/top_lane.out``): scan shift (362 s), reset-x on the final netlists (203 s), SLVT share 3.47% (1,239 of 35,669 cells), channels, top floorplan, flat timing (both netlists and every partition copy's SPEF: setup +3.4 ps at SS, hold +1.1 ps at FF, 1,171 s), idle power ratio 0.0557 (idle 4.317 mW, full load 77.546 mW, 766 s) and the hand-off read-back (12 sessions, 840 s) all pass. ``make signoff`` runs the stage-WNS check on the partition only; run by hand on the top's reports against this run (``make check-stage-wns STAGE_REPORTS=build/mwl_top STAGE_SIGNOFF=build/signoff/mwl_top/report.json STAGE_LAYOUT=build/mwl_top/final.odb``), it passes: placement +30.8, clock tree +3.2 and global route +31.1 ps against +28.2 ps, worst 25.0 ps off (limit 50); its bad case (``make check-stage-wns-bad`` with the same reports and ``STAGE_OUT=build/checks/stage_wns_top``, the clock-tree figure moved by 60 ps) fails it as it must (``FAIL stage_wns worst cts +60.0 ps``). ``scripts/signoff.sh`` now runs both after the top's sign-off; that script was run once with ``make`` and ``signoff`` replaced by stubs (32 steps), and not yet for real. Its two new steps, with the script's commands as written, were run again on this build on 2026-12-27: the check passed with the same figures (worst 25.0 ps off) and its bad case failed as it must.
 
 Release bars
 ------------
@@ -97,7 +97,8 @@ Release bars
 ``make release-bars`` runs both levels one after the other at ``-j 4``; in this run each level was started by hand with the same command at more cores, as soon as its recorded run had ended:
 
 - ``signoff run signoff/mwl_partition.toml --release -j 3 --out build/signoff/mwl_partition.release``, 01:22:47 to 02:10, beside the top's layout: **SIGNOFF PASS mwl_partition: 29 passed**; the record check compared 16 figures with the record of this run and passed.
-- ``signoff run signoff/mwl_top.toml --release -j 10 --out build/signoff/mwl_top.release``, started at 05:30:38, as soon as the top's recorded run had ended, beside the last of the top's own checks. It was stopped at 06:02 (the time set aside for this work ended before it could finish), with 26 checks passed, none failed, frozen and antenna not applicable, and DRC, mutants, levels, goals, faults and the record check not yet reported; its DRC had run about half of its windows. No top release-bar verdict is therefore written on this build folder. The same final database, byte for byte, passed the release bars at ``8ea750c`` (SIGNOFF PASS, 31 passed, its record check against the run of ``ab5ce78`` within bounds; runs/mwl_top_trial.rst); against this run's record, whose figures equal those of that run, the run is still to be made (about 75 minutes at ``-j 10``).
+- ``signoff run signoff/mwl_top.toml --release -j 10 --out build/signoff/mwl_top.release``, started at 05:30:38, as soon as the top's recorded run had ended, beside the last of the top's own checks, was stopped at 06:02 (the time set aside for that session's work ended before it could finish), with 26 checks passed and none failed; DRC, mutants, levels, goals, faults and the record check had not reported.
+- The same command at ``-j 14``, in the same checkout (``5b0fd00``, ``runs/signoff.csv`` holding this run's record) on the same build folder, 06:23:24 to 07:19:51 on 2026-12-27 (56 min, DRC 3,348 s of it), alone on the machine: **SIGNOFF PASS mwl_top: 31 passed**; not applicable: frozen, antenna, faults. The record check compared 16 figures with the record of this run and passed (setup +28.189 ps, hold +1.089 ps, power 303.16 mW, 45,158 timed endpoints). DRC ran its deck on 462 of the die's 2,310 windows and passed; mutants: two survivors, as listed in the top's mutation record.
 
 Wall time
 ---------

@@ -29,7 +29,7 @@ Figures at SS rest on the SRAMs' typical-only Liberty, so they are estimates. Ea
 
 ## Status
 
-**Release 1.0 is commit 5b0fd00, and both levels are signed off in it (SIGNOFF PASS at each level in its `make signoff` run).** One `make signoff` run at that commit, from an empty build folder, built both levels from their sources to GDS and judged them: SIGNOFF PASS for the partition (28 passed) and for the top (30 passed), every own check of both levels passing and each check's bad input failing it (runs/release_run.rst). The release bars, `signoff run signoff/NAME.toml --release` on that build, give SIGNOFF PASS for the partition (29 passed, the record check equal); the top's run with the release bars on this build was stopped at 06:02, before its end, with 26 checks passed and none failed (DRC, mutants, levels, goals and the record check not yet reported). Its final database is byte for byte the one that passed the release bars at 8ea750c (31 passed, runs/mwl_top_trial.rst), but on this build folder the top's release-bar verdict is not yet written (runs/release_run.rst).
+**Release 1.0 is commit 5b0fd00, and both levels are signed off in it (SIGNOFF PASS at each level in its `make signoff` run).** One `make signoff` run at that commit, from an empty build folder, built both levels from their sources to GDS and judged them: SIGNOFF PASS for the partition (28 passed) and for the top (30 passed), every own check of both levels passing and each check's bad input failing it (runs/release_run.rst). The release bars, `signoff run signoff/NAME.toml --release` on that build, give SIGNOFF PASS for the partition (29 passed, the record check equal) and for the top (31 passed, the record check equal; 56 min at `-j 14` on 2026-12-27, after a first attempt on that build had been stopped at 26 checks passed and none failed; runs/release_run.rst).
 
 - Partition: setup +19.2 ps at SS, hold +1.6 ps at FF, no slew pin over (worst 0.2891 ns), clock slew 47.4 ps at TT, port skew 40.4 ps, IR 0.39% VDD and 0.38% VSS, DRC, LVS, equivalence, gate-level simulation, coverage and mutants. Its final database is byte for byte that of the signed-off build of ed18322.
 - Top, on the partition's views: setup +28.2 ps at SS, hold +1.1 ps at FF in both modes, no slew or capacitance pin over (worst 0.2923 ns), clock slew 48.0 ps at TT, port skew 32.4 ps (`clk`) and 57.2 ps (`hclk`), IR 0.84% VDD and 0.95% VSS, DRC, LVS, levels on the partition's run, power 303.2 mW at TT. Its final database is byte for byte that of the top of 8ea750c, which had passed the release bars before (runs/mwl_top_trial.rst).
