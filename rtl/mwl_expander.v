@@ -86,6 +86,7 @@ module mwl_expander (
   // wave credits
   reg [5:0] outstanding;
   reg       credit_ok;
+  reg       issue_q;
 
   // walk step
   wire workgroup_start = (wave == 2'd0);
@@ -325,20 +326,27 @@ module mwl_expander (
   end
 
   // wave credits
-  wire       returned = credit_return & (outstanding != 6'd0);
+  // outstanding takes a wave at the edge of its issue, one cycle before the wave port puts it out,
+  // while a credit arrives here one cycle after its port cycle. A credit is judged against the
+  // waves that were on the port in its port cycle or earlier: outstanding less the wave issued in
+  // the previous cycle (issue_q), which is not yet on the port when the credit was.
+  wire       on_port = (outstanding != {5'd0, issue_q});
+  wire       returned = credit_return & on_port;
   wire [5:0] kept = outstanding - {5'd0, returned};
   wire [6:0] kept_up = {1'b0, kept} + 7'd1;
 
-  assign credit_error = credit_return & (outstanding == 6'd0);
+  assign credit_error = credit_return & ~on_port;
   assign credits_out = (outstanding != 6'd0);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= 6'd0;
       credit_ok <= 1'b0;
+      issue_q <= 1'b0;
     end else begin
       outstanding <= kept + {5'd0, issue};
       credit_ok <= issue ? (kept_up < {1'b0, wave_credits}) : (kept < wave_credits);
+      issue_q <= issue;
     end
   end
 

@@ -57,8 +57,8 @@ set vt_tags {LVT L SLVT SL}
 # liberty per corner
 set corners {
   ss {WC slow 0.63 100}
-  tt {TC typical 0.70 0}
-  ff {BC fast 0.77 25}
+  tt {TC typical 0.70 25}
+  ff {BC fast 0.77 0}
 }
 set libs [dict create]
 foreach {corner info} $corners {
