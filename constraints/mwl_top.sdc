@@ -81,13 +81,18 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
-# asynchronous resets
-# rst_n and hresetn assert asynchronously at their reset synchronizers and are released through them.
-# Their nominal input delay only marks them as constrained. Each is bounded by one period of its own
-# clock and has no hold check.
+# resets
+# rst_n asserts asynchronously at its reset synchronizer and is released through it. Its nominal input
+# delay only marks it as constrained; it is bounded by one clk period and has no hold check.
 set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$fabric 0 [get_ports hresetn]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+# hresetn is released synchronously to hclk, as AMBA AHB-Lite requires, and the address-phase flag
+# u_regs.held samples it on hclk: that path is timed as an AHB input, with setup and hold. It asserts
+# asynchronously at the fabric reset synchronizer's two flops, whose reset pins (RESETN, which only the
+# two reset synchronizers' flops have) are the only other ends of its paths: those alone are bounded by
+# one hclk period and have no removal check.
+set_input_delay {*}$fabric -max 1250 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins */RESETN]
+set_false_path -hold -from [get_ports hresetn] -to [get_pins */RESETN]

@@ -198,11 +198,13 @@ module mwl_cfg_cdc (
   reg [31:0] tasks_in_held;
   reg [31:0] tasks_out_held;
 
+  // the acknowledge is held at 1 through a core reset, as the bundle's is, so no snapshot is taken in
+  // the reset and the holding registers stay as they were while hclk may be loading them
   wire snapshot_take = snapshot_req_c & ~snapshot_ack;
 
   always @(posedge clk) begin
     if (!rst_n)
-      snapshot_ack <= 1'b0;
+      snapshot_ack <= 1'b1;
     else
       snapshot_ack <= snapshot_req_c;
   end
@@ -223,9 +225,9 @@ module mwl_cfg_cdc (
       snapshot_req <= 1'b0;
   end
 
-  // the copies follow the core reset, not the fabric reset
+  // the copies read 0 in either reset until the first snapshot after it
   always @(posedge hclk) begin
-    if (~core_rst_n_h) begin
+    if (~core_rst_n_h | ~hclk_rst_n) begin
       tasks_in_snapshot <= 32'd0;
       tasks_out_snapshot <= 32'd0;
     end else if (snapshot_req & snapshot_ack_h) begin

@@ -59,7 +59,7 @@ built = "build/mwl_top/mwl_top.sources.toml"
 scheme = "other"
 from = ["hresetn"]
 to = ["u_regs.held"]
-reason = "the AHB address-phase flag samples hresetn on hclk, so that an address phase at the first two edges after the fabric reset is held rather than lost (the specification's release timing); AMBA AHB releases HRESETn synchronously to HCLK, and with the flag clear and no address phase its next state is 0 whatever hresetn reads. The bench's fabric_reset run writes CTRL at each of the first four edges after a release and fails on an ERROR response to any of them. Not a synchronizer: taken on this reason, and shown by sign-off as not verified"
+reason = "the AHB address-phase flag samples hresetn on hclk, so that an address phase at the first two edges after the fabric reset is held rather than lost (the specification's release timing); hresetn is released synchronously to hclk, as AMBA AHB-Lite requires, and both SDCs time this path as an hclk input with setup and hold; with the flag clear and no address phase its next state is 0 whatever hresetn reads. The bench's fabric_reset run writes CTRL at each of the first four edges after a release and fails on an ERROR response to any of them. Not a synchronizer: taken on this reason, and shown by sign-off as not verified"
 
 [[crossing]]
 scheme = "reset"
@@ -84,4 +84,4 @@ reason = "configuration bundle held in hclk while its request is up; clk loads i
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.tasks_in_held", "u_cdc.tasks_out_held"]
-reason = "counter snapshots held in clk until acknowledged; hclk loads them only on the synchronized acknowledge"
+reason = "counter snapshots held in clk from their take until acknowledged, through a core reset too, since the acknowledge is held at 1 in that reset and no take happens in it; hclk loads them only on the synchronized acknowledge"
