@@ -33,6 +33,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
 
+# HRESETn is an AHB-Lite input, released synchronously to hclk, and takes the AHB-Lite budget of the
+# specification's port delays
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
 [power]
 workload = "test=workload,seed=1"
 
