@@ -121,7 +121,7 @@ The pin positions come from the final databases. Uncertainty is 40 ps for setup 
 Resets
 ------
 
-``rst_n`` (core) and ``hresetn`` (fabric) enter on the west edge. Each is asserted asynchronously at its synchronizer inside the block and released through two flops of its clock, so it may be released at any time. ``rst_n`` must be low for at least 16 clk cycles (20 ns) and ``hresetn`` for at least 8 hclk cycles (20 ns), as derived in the Resets section. A partition tested alone needs its ``rst_n`` low for at least 4 clk cycles. The task shader output, the shader arrays and the rasterizer must be reset with ``rst_n``. The reset synchronizers are not on the scan chains, so both resets must be held high while the chains shift.
+``rst_n`` (core) and ``hresetn`` (fabric) enter on the west edge. Each is asserted asynchronously at its synchronizer inside the block and released through two flops of its clock. ``rst_n`` may be released at any time. ``hresetn`` must be released synchronously to hclk, as AMBA AHB-Lite requires, because the flops that capture an address phase also sample it on hclk. ``rst_n`` must be low for at least 16 clk cycles (20 ns) and ``hresetn`` for at least 8 hclk cycles (20 ns), as derived in the Resets section. A partition tested alone needs its ``rst_n`` low for at least 4 clk cycles. The task shader output, the shader arrays and the rasterizer must be reset with ``rst_n``. The reset synchronizers are not on the scan chains, so both resets must be held high while the chains shift.
 
 Power and IR drop
 -----------------
@@ -159,10 +159,11 @@ top ports                                  clock   func, max           func, min
 ``ahb_*``                                  hclk    1250 ps             0                 2500 ps
 ``scan_in[0:70]``, ``scan_out[0:70]``      clk     constant 0          constant 0        2500 ps
 ``scan_in[71]``, ``scan_out[71]``          hclk    constant 0          constant 0        2500 ps
-``rst_n``, ``hresetn``                     each    0, see below        0                 as func
+``rst_n``                                  clk     0, see below        0                 as func
+``hresetn``                                hclk    1250 ps             0                 2500 ps
 =========================================  ======  ==================  ================  =========
 
-Inputs are driven by a BUFx2_ASAP7_75t_L and outputs see 5 fF, except the wave outputs, which see 10 fF. In both modes the paths between clk and hclk are bounded by 1250 ps without clock latency and have no hold check, since every crossing is a synchronizer or a handshake. ``rst_n`` is bounded by 1250 ps and ``hresetn`` by 2500 ps in the same way. The five low bits of ``wave{k}_local_base`` are constant 0. In func mode ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0, so every ``scan_out`` is 0. In shift mode ``scan_en`` and ``test_mode`` are 1.
+Inputs are driven by a BUFx2_ASAP7_75t_L and outputs see 5 fF, except the wave outputs, which see 10 fF. In both modes the paths between clk and hclk are bounded by 1250 ps without clock latency and have no hold check, since every crossing is a synchronizer or a handshake. ``rst_n`` is bounded by 1250 ps in the same way. ``hresetn`` is timed as a synchronous hclk input, with setup and hold, except on its paths to the reset pins of its synchronizer, which are bounded by 2500 ps without clock latency and have no removal check. The five low bits of ``wave{k}_local_base`` are constant 0. In func mode ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0, so every ``scan_out`` is 0. In shift mode ``scan_en`` and ``test_mode`` are 1.
 
 ================================================  ======  =========  =========
 partition ports                                   clock   func, max  shift

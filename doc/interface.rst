@@ -10,7 +10,7 @@ Resets are active low and every other signal is active high. On a valid and read
 
 Cycles are counted on ``clk``. A port value "in cycle c" is the value sampled at the rising edge that ends cycle c, and the earliest output that can answer it is in cycle c + 1.
 
-``TASKS`` is the number of task slots in a partition. It is 64 in this release and may be set from 32 to 64 before RTL freeze. Slot ports are 6 bits wide whatever its value, and only slots 0 to TASKS - 1 exist.
+``TASKS`` is the number of task slots in a partition. It is 32 in this release and may be set from 32 to 64. Slot ports are 6 bits wide whatever its value, and only slots 0 to TASKS - 1 exist.
 
 What each port does during and after a reset is given in Resets.
 
@@ -134,14 +134,14 @@ A task is a record on ``ti_task_*`` followed by its G beats on ``ti_pay_*``. ``t
 
 The first beat accepted after a record with ``ti_pay_first`` set is beat 0 of that task. Beats accepted before it are dropped and not counted. From beat 0 on ``ti_pay_first`` is ignored, and the next G - 1 beats complete the task. After a core reset has cut a stream, the intake therefore picks up again at the next task. Bytes of the last beat beyond B are stored and carried like the others.
 
-A record with a zero grid dimension, or with payload_bytes above 16,384, is not steered. Its beats are accepted and dropped under the same counting rule, and its tracker entry is done at once. A size above 16,384 also sets the release error bit and STATUS.size_error. A zero grid with a legal size is released with error 0.
+A record with a zero grid dimension, or with payload_bytes above 16,384, is not steered. Its beats are never held. They are accepted from the cycle after the record and dropped under the same counting rule, even while an older record waits for a partition. Its tracker entry is done at once. A size above 16,384 also sets the release error bit and STATUS.size_error. A zero grid with a legal size is released with error 0.
 
 ``ti_task_ready`` is 1 in cycle t unless one of the following holds after the edge that ends cycle t - 1:
 
 - the core is in reset, or has received no configuration bundle since its reset ended
 - the enable that the core has applied is 0
-- all 128 tracker entries are in use
-- payload of an accepted record is still due
+- all 128 tracker entries are in use (an entry is taken when its record is accepted and is in use until the end of the cycle after its release on ``rr_*``)
+- payload of an accepted record is still due or is held for its choice
 - two accepted records are waiting for a partition
 
 Records without payload can thus be accepted in consecutive cycles while each is steered in the cycle after its acceptance.
@@ -168,6 +168,8 @@ Payload pacing
 --------------
 
 A task is unpaced when free_granules of its partition was 256 in its choice cycle, and paced otherwise. One beat can be accepted before the choice, from the cycle after the record's acceptance, and is held at the intake until the choice cycle, with ``ti_pay_ready`` at 0 meanwhile. The other beats are accepted from the choice cycle on. ``ti_pay_ready`` is 0 in cycle t when no payload is due after the edge that ends cycle t - 1, when a beat is held for its choice, and, for a paced task, when one of its beats was forwarded to the partition in cycle t - 1. Paced beats are therefore accepted at least two cycles apart. Beats that are dropped are not paced.
+
+A beat is forwarded in the cycle in which it is accepted, or in the choice cycle if it was held. It is on ``pw_*`` of partitions 0, 1, 4 and 5 one cycle later and of partitions 2, 3, 6 and 7 two cycles later. The record is on ``tq_*`` in the cycle after its last beat there. A record without payload is on ``tq_*`` two cycles after its choice cycle at partitions 0, 1, 4 and 5 and three cycles after it at the others.
 
 Throughput
 ----------
@@ -285,19 +287,19 @@ Bits 2 to 4 are sticky and cleared by writing 1. The core holds no task when the
 AHB-Lite transfers
 ------------------
 
-A transfer is taken at an hclk edge with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` all 1. IDLE and BUSY transfers get OKAY without wait states and have no effect. SEQ is handled as NONSEQ, so bursts work as single transfers, and ``ahb_hburst``, ``ahb_hprot`` and ``ahb_haddr[1:0]`` are ignored.
+A transfer is taken at an hclk edge with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` all 1. IDLE and BUSY transfers get OKAY without wait states and have no effect. SEQ is handled as NONSEQ, so bursts work as single transfers, and ``ahb_hburst`` and ``ahb_hprot`` are ignored.
 
-===================================================  ==========================
-transfer                                             response
-===================================================  ==========================
-word read of a mapped register                       one wait state, then OKAY
-word write that is taken                             two wait states, then OKAY
-word write that is refused                           two wait states, then ERROR
-``ahb_hsize`` other than 2 (32 bits), read or write  one wait state, then ERROR
-unmapped address, read or write                      one wait state, then ERROR
-===================================================  ==========================
+======================================================================  ==========================
+transfer                                                                response
+======================================================================  ==========================
+word read of a mapped register                                          one wait state, then OKAY
+word write that is taken                                                two wait states, then OKAY
+word write that is refused                                              two wait states, then ERROR
+``ahb_hsize`` other than 2 (32 bits), read or write                     one wait state, then ERROR
+unmapped address, or ``ahb_haddr[1:0]`` other than 0, read or write     one wait state, then ERROR
+======================================================================  ==========================
 
-ERROR takes two cycles, the first with ``ahb_hreadyout`` 0 and the second with ``ahb_hreadyout`` 1, both with ``ahb_hresp`` 1. The first wait state decodes the address phase, and a write has a second one in which its value is checked. A refused write, a narrow transfer and an unmapped address change no register. Every write that gets ERROR sets STATUS.config_error, and no read sets it. Reads of mapped registers are never refused.
+ERROR takes two cycles, the first with ``ahb_hreadyout`` 0 and the second with ``ahb_hreadyout`` 1, both with ``ahb_hresp`` 1. The first wait state decodes the address phase, and a write has a second one in which its value is checked. A refused write, a narrow transfer and an unmapped address change no register. Every write that gets ERROR sets STATUS.config_error, which reads 1 from the next transfer on, and no read sets it. Reads of mapped registers are never refused.
 
 =======================  ============================================================================
 register                 a word write is taken when
@@ -315,20 +317,20 @@ The conditions are evaluated in the second wait state of the write. Because an i
 Configuration transfer
 ----------------------
 
-The core never reads the AHB registers directly. The hclk side sends the whole configuration (enable, PART_MASK, WG_SIZE and WAVE_CREDITS) as one bundle over a four-phase request and acknowledge. A bundle is sent after every taken write to CTRL, PART_MASK, WG_SIZE or WAVE_CREDITS, after the fabric reset ends, when STATUS.core_in_reset falls and when STATUS.idle rises. The bundle is sent from holding registers that ``hresetn`` does not clear, and these are loaded only while the request and the synchronized acknowledge are both 0. A bundle is therefore never torn, and a bundle due while a transfer is in progress is sent once the handshake is idle, with the registers' values at that time.
+The core never reads the AHB registers directly. The hclk side sends the whole configuration (enable, PART_MASK, WG_SIZE and WAVE_CREDITS) as one bundle over a four-phase request and acknowledge. A bundle is sent after every taken write to CTRL, PART_MASK, WG_SIZE or WAVE_CREDITS, after the fabric reset ends, when STATUS.core_in_reset falls and when the core's idle report rises. The core reports idle while its applied enable is 0 and it holds no task. The bundle is sent from holding registers that ``hresetn`` does not clear, and these are loaded only while the request and the synchronized acknowledge are both 0. A bundle is therefore never torn, and a bundle due while a transfer is in progress is sent once the handshake is idle, with the registers' values at that time.
 
-The core applies the enable of every bundle it receives. It loads the other fields only when, before that bundle, its applied enable was 0 and it held no task. An enable therefore never reaches the core ahead of a configuration written before it. The partitions receive ``cfg_wg_waves`` and ``cfg_last_lanes`` computed from WG_SIZE, and ``cfg_wave_credits`` from WAVE_CREDITS.
+The core applies the enable of every bundle it receives, except an enable of 1 that arrives while its applied enable is 0 and it holds a task, as after CTRL.enable = 0 with tasks in flight or after a fabric reset. Such an enable is not applied, and CTRL.enable takes effect, with the fields, from the bundle sent when the core's idle report next rises. The core loads the other fields only when, before that bundle, its applied enable was 0 and it held no task. An enable therefore never reaches the core ahead of a configuration written before it. A bundle is applied no later than 16 hclk cycles after it becomes due, which is at the end of the write's data phase, the end of the fabric reset or the fall of STATUS.core_in_reset, or, for an enable that waits for the tasks to drain, in the cycle from which the core holds no task. The partitions receive ``cfg_wg_waves`` and ``cfg_last_lanes`` computed from WG_SIZE, and ``cfg_wave_credits`` from WAVE_CREDITS.
 
-STATUS.idle reads 0 from the cycle in which a bundle with enable 1 is sent until a bundle with enable 0 has been acknowledged and an idle report taken after that acknowledge reads 1. After the fabric reset it reads 0 until the reset bundle has been acknowledged in the same way. So STATUS.idle is never 1 in a read that follows a taken write of CTRL.enable = 1 until the core has applied enable 0 and holds no task, and a write to PART_MASK, WG_SIZE or WAVE_CREDITS that gets OKAY is in force for every task accepted after the next enable.
+STATUS.idle reads 0 from the cycle in which a bundle with enable 1 is sent until a bundle with enable 0 has been acknowledged and an idle report taken after that acknowledge reads 1. After the fabric reset it reads 0 until the reset bundle has been acknowledged in the same way. It reads 1 no later than 12 hclk cycles after the end of the write of CTRL.enable = 0, or of the fabric reset, or after the cycle from which the core holds no task, whichever is later. So STATUS.idle is never 1 in a read that follows a taken write of CTRL.enable = 1 until the core has applied enable 0 and holds no task, and a write to PART_MASK, WG_SIZE or WAVE_CREDITS that gets OKAY is in force for every task accepted after the next enable.
 
 Status crossings
 ----------------
 
-STATUS.core_in_reset rises no later than 4 hclk cycles after ``rst_n`` falls and falls no later than 4 hclk cycles after the core leaves reset. An error event in the clk domain is visible in a STATUS read whose data phase starts 6 hclk cycles or more after it.
+STATUS.core_in_reset rises no later than 4 hclk cycles after ``rst_n`` falls and falls no later than 4 hclk cycles after the core leaves reset. STATUS.size_error and STATUS.completion_error read 0 no later than 4 hclk cycles after ``rst_n`` falls. An error event in the clk domain is visible in a STATUS read whose data phase starts 6 hclk cycles or more after it.
 
-A write of 1 to size_error or completion_error crosses to the clk domain by its own request and acknowledge. The flag reads 0 from the next transfer on. An event up to 4 hclk cycles after the write may be cleared with it, and a later event sets the flag again and is visible no later than the later of 6 hclk cycles after the event and 12 hclk cycles after the write. Clears written while an earlier one is in transit are merged. config_error is cleared at once.
+A write of 1 to size_error or completion_error crosses to the clk domain by its own request and acknowledge. The flag reads 0 from the next transfer on. An event up to 4 hclk cycles after the write may be cleared with it, and a later event sets the flag again and is visible no later than the later of 6 hclk cycles after the event and 12 hclk cycles after the write. A clear written while an earlier one is in transit is sent after it, so every clear covers the events before its write. config_error is cleared at once.
 
-TASKS_IN and TASKS_OUT return a snapshot of the clk-domain counts, renewed continuously by a request and acknowledge. A read returns a count that held in the clk domain at some time no more than 24 hclk cycles before its data phase. It returns 0 while STATUS.core_in_reset is 1 and until the first snapshot after either reset, and after a core reset the counts start again from 0. TASKS_IN counts every accepted record, steered or not, and TASKS_OUT every release on ``rr_*``. Both wrap.
+TASKS_IN and TASKS_OUT return a snapshot of the clk-domain counts, renewed continuously by a request and acknowledge. A read returns a count that held in the clk domain at some time no more than 24 hclk cycles before its data phase. It returns 0 while STATUS.core_in_reset is 1 and until the first snapshot after either reset, which is taken no later than 24 hclk cycles after the reset ends. After a core reset the counts start again from 0. TASKS_IN counts every accepted record, steered or not, and TASKS_OUT every release on ``rr_*``. Both wrap.
 
 Requests that meet
 ------------------
@@ -340,7 +342,7 @@ Requests that meet
    * - case
      - outcome
    * - first wave and completion on one slot in one cycle
-     - Both count. The outstanding count is unchanged, and the completion is accepted even when the count was 0 before, since first waves of the same cycle are counted. The task cannot finish in that cycle.
+     - Both count. The outstanding count is unchanged, and the completion is accepted even when the count was 0 before, since first waves of the same cycle are counted. A completion in cycle c that leaves the count at 0 once the last workgroup has started finishes the task as any other does, with ``fin_valid`` in cycle c + 2.
    * - beat allocation and chain splice in one cycle (beat in cycle f - 1 for a fin_valid in cycle f)
      - The beat takes a free granule and the returned chain joins the free list. With one free granule left, the beat takes it and the returned chain becomes the whole free list. At the ports, every wave still carries its own task's payload.
    * - record in cycle c, and the fin_valid of a slot in cycle c + 1
@@ -360,7 +362,7 @@ Requests that meet
    * - ``rr_ready`` held at 0
      - ``rr_valid`` and ``rr_data`` hold. Finish reports are still taken, the tracker fills and ``ti_task_ready`` falls at 128 entries in use.
    * - full tracker
-     - ``ti_task_ready`` is 0 from the cycle after the 128th entry is taken until the cycle after the next release.
+     - ``ti_task_ready`` is 0 from the cycle after the 128th entry is taken until the second cycle after the next release.
    * - all slots of every enabled partition in use
      - The oldest record waits. Its beats wait, and a second record is accepted only if the first has no payload.
    * - all granules in use
@@ -374,7 +376,7 @@ Requests that meet
    * - AHB transfer while ``hresetn`` is 0
      - Not taken. ``ahb_hreadyout`` is 1.
    * - AHB address phase at the first or second hclk edge with ``hresetn`` at 1
-     - Captured by flops outside the fabric reset and held with ``ahb_hreadyout`` at 0 until the registers leave reset. It then completes as any other transfer.
+     - Captured by flops outside the fabric reset and held with ``ahb_hreadyout`` at 0 until the registers leave reset. It then completes as would a transfer whose address phase is at the third edge (Resets, Release timing).
    * - core reset during a configuration transfer
      - The core takes the bundle whole after its reset or not at all. The current configuration is sent again when STATUS.core_in_reset falls.
    * - fabric reset during a configuration transfer

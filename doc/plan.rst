@@ -168,7 +168,7 @@ Clock plan
 
 clk enters on the north edge in the channel between partitions 1 and 2, at the middle of the die. A buffered trunk runs down that channel to the spine centre (about 169 um) and then along the spine as a fishbone to the farthest root gate (about 249 um), about 418 um in all. A west pin would have needed about 586 um to the root gate of partition 3. The trunk feeds the eight root gates alone: one buffer at the centre drives a branch buffer midway between the two columns on each side, and each branch buffer drives a tap at each of its columns, which clocks the north and the south root gate of that column. Every gate is therefore the same number of buffers and about the same wire from the pin.
 
-The top's own registers, the root gates' enable registers among them, hang on a tree of their own from the same pin, which the tree builder builds without an insertion-delay target. Built that way, its free-running registers land up to 200 ps ahead of the registers behind its clock gates. Every register is therefore brought to the arrival of the latest ones (the 99th percentile) with delay buffers of about 25 ps each, placed as high in the tree as the registers below allow: ahead of a buffer or clock gate whose whole subtree is early, and on a branch of its own, with a last buffer sized for its loads, for the registers of a net whose other loads lead to later ones. A delay ahead of a leaf that also feeds a clock gate would delay the gate's registers as well, which is how an earlier build left the west payload registers 129 ps behind the mean. A register more than 40 um from its leaf buffer gets a buffer of its own beside it, and the root gates are four-times gates, since the smallest gate left a 145 ps slew at the partition's clock pin. Port budgets count from the mean clock arrival at the top's registers. The partitions' registers on port paths sit at the trunk's latency to the partition clock pin, plus the root gate, plus the partition's insertion delay, read as the mean of the minimum and maximum clock tree paths in its timing model. The register tree is delayed at its root, or the partition trunk ahead of its centre buffer, one buffer at a time, until the later of the two is reached, so that both sets of registers fall within the sign-off clocks check's window (on ASAP7, 5% of the period or 30 ps). Before the tree is built, the flow times with an estimated latency (600 ps at the top's registers and 180 ps at the partitions' clock pins) so that placement slack predicts routed slack.
+The top's own registers, the root gates' enable registers among them, hang on a tree of their own from the same pin, which the tree builder builds without an insertion-delay target. Built that way, its free-running registers land up to 200 ps ahead of the registers behind its clock gates. Every register is therefore brought to the arrival of the latest ones (the 99th percentile) with delay buffers of about 25 ps each, placed as high in the tree as the registers below allow: ahead of a buffer or clock gate whose whole subtree is early, and on a branch of its own, with a last buffer sized for its loads, for the registers of a net whose other loads lead to later ones. A delay ahead of a leaf that also feeds a clock gate would delay the gate's registers as well, which is how an earlier build left the west payload registers 129 ps behind the mean. A register more than 40 um from its leaf buffer gets a buffer of its own beside it, and the root gates are four-times gates, since the smallest gate left a 145 ps slew at the partition's clock pin. Port budgets count from the mean clock arrival at the top's registers. The partitions' registers on port paths sit at the trunk's latency to the partition clock pin, plus the root gate, plus the partition's insertion delay, read as the mean of the minimum and maximum clock tree paths in its timing model. The register tree is delayed at its root, or the partition trunk ahead of its centre buffer, one buffer at a time, until the later of the two is reached, so that both sets of registers fall within the sign-off clocks check's window (on ASAP7, 5% of the period or 30 ps). Before the tree is built, the flow times with an estimated latency (820 ps at the top's registers, with the partitions' clock pins 290 ps ahead of them at about 530 ps) so that placement slack predicts routed slack.
 
 Inside a partition a tree runs from its clock pin, with clock gates inferred for enabled register groups (ICGx1 with SE on the test enable). The tree builder balances the gated branches against the free ones with delay buffers at the root of the free branch, which puts the registers about 380 ps after the pin at SS and the clock gates about 90 ps ahead of them. The flow's estimate before the tree uses these figures.
 

@@ -16,6 +16,8 @@ Figures at SS rest on the SRAMs' typical-only Liberty, so they are estimates. Ea
 | top setup | 1.25 ns at SS, 5% OCV | WNS +28.2 ps after both ECO rounds and the threshold swap, sign-off's figure; SIGNOFF PASS | release 1.0: `make signoff` at 5b0fd00 (`signoff run signoff/mwl_top.toml -j 11 --record`), runs/release_run.rst |
 | hold in every mode at SS and FF | met after routing | partition +1.6 ps at FF, +9.5 ps at SS; top +1.1 ps at FF in both modes, +18.7 ps at SS | release 1.0, runs/release_run.rst |
 | partition size | about 24,000 cells, TASKS 32 to 64 | 23,425 cells synthesized at TASKS = 32, 24,557 placed | runs/tasks_sizing.rst; build of 8e75867, runs/mwl_partition_rebuild.rst |
+| top size | about 16,000 cells | release 1.0 (5b0fd00): 19,075 synthesized, 31,145 placed, 35,669 final | release 1.0: `make signoff` at 5b0fd00, runs/signoff.csv and runs/release_run.rst; placed count from the build of 9c75ee2, whose global route release 1.0 repeats byte for byte (runs/mwl_top_trial.rst) |
+| whole block | about 208,000 placed cells | release 1.0 (5b0fd00), eight partitions and the top: 227,601 placed, 277,189 final. Most of the cells added after synthesis come from each partition's clock tree stage (the tree and 2,533 hold buffers) and from the top's placement repair (9,476 buffers on the long nets to the partitions' input pins) | the partition and top rows; the partition's 30,190 final cells in runs/index.rst; runs/mwl_partition_closure.rst |
 | partition outline | 53% starting utilization | 149.472 x 135.000 um die (20,178.72 um2), core 149.472 x 132.840 um, 52.9% at the floorplan; fixed at RTL freeze and locked | runs/rtl_freeze.rst |
 | top outline | two rows of four, channels at most 12 um | 656.208 x 340.200 um die (223,241.96 um2), core 654.048 x 339.120 um, channels 11.664 um, spine 59.4 um; fixed at RTL freeze and locked | runs/mwl_top_place.rst, runs/rtl_freeze.rst |
 | first-wave latency | at most 10 cycles | 8 cycles (`bench_first_wave_cycles`) | `signoff run signoff/mwl_partition.toml --only lock,design,bench,mutants`, commit d1dca32 |
