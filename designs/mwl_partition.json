@@ -49,7 +49,8 @@
       "+test=limits +seed=1",
       "+test=refcap +seed=1",
       "+test=collide +seed=1",
-      "+test=reset +seed=1"
+      "+test=reset +seed=1",
+      "+test=stray +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

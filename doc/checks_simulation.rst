@@ -1,16 +1,18 @@
 Simulation checks
 =================
 
-Two simulations cover what the sign-off command does not trace. The scan shift simulation passes a pattern through every chain that the flow stitched into the layout netlist. The reset simulation shows that after the minimum resets no control output of either level is unknown. Both run per level with ``BLOCK=mwl_partition`` or ``BLOCK=mwl_top`` and write into ``build/BLOCK/checks/``.
+Three simulations cover what the sign-off command does not trace. The scan shift simulation passes a pattern through every chain that the flow stitched into the layout netlist. The reset simulation shows that after the minimum resets no control output of either level is unknown. These two run per level with ``BLOCK=mwl_partition`` or ``BLOCK=mwl_top`` and write into ``build/BLOCK/checks/``. The snapshot simulation runs the counter crossing of the top alone through core resets and writes into ``build/mwl_top/checks/cdc_snapshot/``.
 
-=====================  =====================================================================  ==============================================
-target                 what it runs                                                           inputs
-=====================  =====================================================================  ==============================================
-``check-scan``         scan shift simulation of the layout netlist in Verilator               ``NETLIST``, ``PARTITION_NETLIST``
-``check-scan-bad``     the same on a copy of the netlist with one SI moved to another chain   as above
-``check-reset-x``      four-state reset run of the RTL and a gate-level netlist in Icarus     ``RESET_NETLIST``, ``PARTITION_RESET_NETLIST``
-``check-reset-x-bad``  the RTL run on a copy of the RTL with one reset term removed           the RTL
-=====================  =====================================================================  ==============================================
+==========================  =====================================================================  ==============================================
+target                      what it runs                                                           inputs
+==========================  =====================================================================  ==============================================
+``check-scan``              scan shift simulation of the layout netlist in Verilator               ``NETLIST``, ``PARTITION_NETLIST``
+``check-scan-bad``          the same on a copy of the netlist with one SI moved to another chain   as above
+``check-reset-x``           four-state reset run of the RTL and a gate-level netlist in Icarus     ``RESET_NETLIST``, ``PARTITION_RESET_NETLIST``
+``check-reset-x-bad``       the RTL run on a copy of the RTL with one reset term removed           the RTL
+``check-cdc-snapshot``      ``mwl_cfg_cdc`` alone in Icarus, core resets after snapshot takes      ``rtl/mwl_cfg_cdc.v``
+``check-cdc-snapshot-bad``  the same run on a copy whose snapshot acknowledge resets to 0           ``rtl/mwl_cfg_cdc.v``
+==========================  =====================================================================  ==============================================
 
 ``NETLIST`` defaults to ``build/BLOCK/final.v`` and ``PARTITION_NETLIST`` to ``build/mwl_partition/final.v``. Before routing they can be pointed at ``placed.v``. ``RESET_NETLIST`` defaults to the layout netlist ``build/BLOCK/final.v`` and ``PARTITION_RESET_NETLIST`` to the partition's, as ``make signoff`` has them; CI, which does not lay out, names the synthesized netlists (``build/BLOCK/synth.v``). The top needs both netlists of its kind, because it holds the partition as a cell. A missing netlist, a tool that fails, a simulation that stops or a line that cannot be read fails the check. The last line of every target is ``PASS`` or ``FAIL`` followed by the check's name and its figures.
 
@@ -58,15 +60,25 @@ Each output is sampled at the falling edge of its clock, first in the last cycle
 
 Four-state RTL simulation is optimistic where an unknown condition selects a branch. An ``if`` on an unknown takes the ``else`` branch and a ``case`` on an unknown state matches no item, so a register can hold a known value where the hardware would not. The netlist run has no such optimism, since every gate passes the unknown on, and it is the stronger of the two. Both runs start from one state, all unknown, and apply each reset once with no traffic. Resets in mid-traffic, each reset alone and a random start are covered by the testbenches.
 
+Snapshot simulation
+-------------------
+
+TASKS_IN and TASKS_OUT cross to hclk through two holding registers in clk (``tasks_in_held`` and ``tasks_out_held`` of ``mwl_cfg_cdc``). A snapshot take loads them and raises the acknowledge, and hclk loads its copies (``tasks_in_snapshot`` and ``tasks_out_snapshot``) at the edge after the one at which it sees the acknowledge. The crossing is qualified on the holding registers staying unchanged until that load, through a core reset too. A torn word cannot be seen in a zero-delay simulation at the ports, so this check runs the crossing alone and watches the holding registers themselves.
+
+The testbench drives ``mwl_cfg_cdc`` through the design's reset synchronizers, with ``clk`` at 1.25 ns and ``hclk`` at 2.5 ns. Both counts change in every clk cycle and are cleared by the core reset, as the intake's and the tracker's are. Each is a step number times an odd constant, so a word made of bits from two counts almost never decodes to a step that was reached. The run has 48 phases. In phase k, ``hclk`` first slips 0.37 ns against ``clk``, and the core reset is then asserted 0.16k ns after a snapshot take (0 to 7.5 ns, the span from a take to its load), held for 16 clk cycles and released.
+
+The check fails when a holding register changes between the hclk edge at which the acknowledge is seen and the load at the next edge (both edges included), when a copy takes a value that no count held or an unknown value, or when no copy is loaded. The run takes about a second. It runs the RTL with no fabric reset and does not model metastability.
+
 Bad cases
 ---------
 
-=====================  ========================================  ========================================================================================================
-target                 case                                      damage
-=====================  ========================================  ========================================================================================================
-``check-scan-bad``     ``tests/cases/scan_si_reconnect.py``      the SI of the middle flop of the level's fourth chain is moved to the QN of the middle flop of its sixth
-``check-reset-x-bad``  ``tests/cases/reset_x_credit_count.sh``   partition: the expander's count of waves without a returned credit is not reset
-``check-reset-x-bad``  ``tests/cases/reset_x_release_valid.sh``  top: the tracker's ``rr_valid`` is not reset
-=====================  ========================================  ========================================================================================================
+==========================  ==================================================  ========================================================================================================
+target                      case                                                damage
+==========================  ==================================================  ========================================================================================================
+``check-scan-bad``          ``tests/cases/scan_si_reconnect.py``                the SI of the middle flop of the level's fourth chain is moved to the QN of the middle flop of its sixth
+``check-reset-x-bad``       ``tests/cases/reset_x_credit_count.sh``             partition: the expander's count of waves without a returned credit is not reset
+``check-reset-x-bad``       ``tests/cases/reset_x_release_valid.sh``            top: the tracker's ``rr_valid`` is not reset
+``check-cdc-snapshot-bad``  ``tests/cases/cdc_snapshot_ack_reset.sh``           the snapshot acknowledge resets to 0, so a request still up takes a snapshot in the core reset
+==========================  ==================================================  ========================================================================================================
 
-The damage is made at run time on a copy in the check's folder. Each bad target succeeds only when the check fails for the damage itself: the scan case must be seen by the simulation as a chain whose output follows no delay of its input, and the reset case must report an unknown output.
+The damage is made at run time on a copy in the check's folder. Each bad target succeeds only when the check fails for the damage itself: the scan case must be seen by the simulation as a chain whose output follows no delay of its input, the reset case must report an unknown output, and the snapshot case must see a holding register change between the acknowledge and the load. With the acknowledge reset to 0 that happens in 16 of the 48 phases.

@@ -3,6 +3,8 @@ Testbenches
 
 Each level has a self-checking testbench written from Interface, with a reference model beside it: ``tb/mwl_partition_tb.sv`` with ``tb/mwl_partition_model.sv``, and ``tb/mwl_top_tb.sv`` with ``tb/mwl_top_model.sv``. A run is selected with ``+test=NAME`` and ``+seed=N``, and the runs that sign-off makes are listed in ``designs/mwl_partition.json`` and ``designs/mwl_top.json``. Every wave is compared field by field with the model, payload included, and every ``fin_valid``, ``launch_done`` and ``cpl_error`` pulse is paired with the event that must cause it. The top testbench also checks steering choices, releases and registers. A run ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
+Some runs check one rule closely. The partition's stray run returns a wave credit one, two and three cycles ahead of a wave and in the wave's own cycle, at a task's first wave and in mid-task, with WAVE_CREDITS at 2, and requires that only a credit in or after the wave's port cycle is taken, that every other one raises ``cpl_error`` two cycles later, and that no more than two waves are ever outstanding (Interface, Completions and credits). The top's errors run ends with the same case at the top's ports, where the dropped credit must set STATUS.completion_error. Its fabric_reset run ends with fabric resets of 60 and of 8 hclk cycles at several phases while a record is accepted every cycle, each followed by a TASKS_IN read whose address phase is at edge 0, which must return 0 (Interface, Status crossings). The counter crossing itself is simulated alone through core resets, as described under Simulation checks.
+
 Mutation runs
 -------------
 
@@ -64,7 +66,7 @@ Mutants that no test reaches
      - Outside a splice, the link written is that of the last granule of the free list, or of the granule allocated last while the list is empty. No walk follows that link before the next splice writes it again, because the free list is walked by its count, a slice walk returns to its first granule after its last, and a chain is complete before its record arrives.
    * - top
      - 6
-     - ``mwl_expander.v`` line 244, ``filling`` stuck at 1 in ``lead_short``
+     - ``mwl_expander.v`` line 245, ``filling`` stuck at 1 in ``lead_short``
      - Issue still waits for its payload, so only the timing of waves moves. On the partition testbench with this change, streams of 200 tasks of 2G to 2G + 3 waves ended within two cycles of the RTL as written, and streams of 4G waves or more did not move. Interface states no rate for tasks that short, and the order and fields of every wave are kept. Every run of both testbenches passes with it.
    * - top
      - 96

@@ -9,10 +9,12 @@ source scripts/steps.sh
 
 step lock signoff lock
 
-# sources, benches and mutants
+# sources, benches and mutants, and the counter crossing alone
 sources() {
   step bench-partition make bench-mwl_partition SIGNOFF_CORES=4
   step bench-top make bench-mwl_top SIGNOFF_CORES=8
+  step cdc-snapshot make check-cdc-snapshot
+  step cdc-snapshot-check-fails make check-cdc-snapshot-bad
 }
 
 # partition through global placement, then the top from its netlist, on partition views written from

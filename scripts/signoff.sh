@@ -56,10 +56,12 @@ top_lane() {
   step flat-timing make check-flat-timing
   step power-ratio make check-power-ratio
   step handoff-readback make check-handoff
+  step cdc-snapshot make check-cdc-snapshot
   step floorplan-top-check-fails make check-floorplan-top-bad DB=build/mwl_top/final.odb
   step flat-timing-check-fails make check-flat-timing-bad
   step power-ratio-check-fails make check-power-ratio-bad
   step handoff-check-fails make check-handoff-bad
+  step cdc-snapshot-check-fails make check-cdc-snapshot-bad
 }
 top_lane > $STEP_DIR/top_lane.out 2>&1 &
 top_pid=$!

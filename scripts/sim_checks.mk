@@ -12,7 +12,7 @@ PARTITION_NETLIST ?= $(BUILD)/mwl_partition/final.v
 RESET_NETLIST ?= $(BUILD)/$(BLOCK)/final.v
 PARTITION_RESET_NETLIST ?= $(BUILD)/mwl_partition/final.v
 
-.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad
+.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad check-cdc-snapshot check-cdc-snapshot-bad
 
 check-scan:
 	@SIM_THREADS=$(SIM_THREADS) bash scripts/scan_shift/run.sh $(BLOCK) $(NETLIST) $(PARTITION_NETLIST) $(SIM_CHECKS_DIR)/scan
@@ -58,3 +58,24 @@ check-reset-x-bad:
 	@grep -qE '^FAIL .* unknown' $(SIM_CHECKS_DIR)/reset_x_bad.log || \
 	  { tail -n 5 $(SIM_CHECKS_DIR)/reset_x_bad.log; echo "the run failed without an unknown output"; exit 1; }
 	@tail -n 1 $(SIM_CHECKS_DIR)/reset_x_bad.log
+
+# counter snapshot crossing alone, with a core reset at each phase after a snapshot take
+CDC_SNAPSHOT_DIR = $(BUILD)/mwl_top/checks/cdc_snapshot
+
+check-cdc-snapshot:
+	@bash scripts/cdc_snapshot/run.sh $(CDC_SNAPSHOT_DIR)/rtl rtl/mwl_cfg_cdc.v
+
+# With its acknowledge reset to 0 the crossing reloads the holding registers in a core reset, and
+# the check must fail.
+check-cdc-snapshot-bad:
+	@rm -rf $(CDC_SNAPSHOT_DIR)/ack_reset
+	@mkdir -p $(CDC_SNAPSHOT_DIR)/ack_reset
+	@bash tests/cases/cdc_snapshot_ack_reset.sh rtl/mwl_cfg_cdc.v $(CDC_SNAPSHOT_DIR)/ack_reset/mwl_cfg_cdc.v || \
+	  { echo "FAIL cdc_snapshot_bad: the bad case could not be made"; exit 1; }
+	@if bash scripts/cdc_snapshot/run.sh $(CDC_SNAPSHOT_DIR)/ack_reset/run $(CDC_SNAPSHOT_DIR)/ack_reset/mwl_cfg_cdc.v \
+	    > $(CDC_SNAPSHOT_DIR)/ack_reset.log 2>&1; then \
+	  tail -n 1 $(CDC_SNAPSHOT_DIR)/ack_reset.log; echo "FAIL cdc_snapshot_bad: the check passed a crossing whose acknowledge resets to 0"; exit 1; fi
+	@grep -qE '^FAIL cdc_snapshot: holding registers changed .* in [1-9][0-9]* of' $(CDC_SNAPSHOT_DIR)/ack_reset.log || \
+	  { tail -n 5 $(CDC_SNAPSHOT_DIR)/ack_reset.log; echo "FAIL cdc_snapshot_bad: the run failed without a change in the load window"; exit 1; }
+	@tail -n 1 $(CDC_SNAPSHOT_DIR)/ack_reset.log
+	@echo "PASS cdc_snapshot_bad: the check failed on a crossing whose acknowledge resets to 0"

@@ -929,6 +929,94 @@ module mwl_partition_tb;
     wait_idle(400);
   endtask
 
+  task automatic run_stray();
+    launch_task entry;
+    int         latency;
+    int         resume;
+    int         returned_at;
+    int         due;
+    int         matched;
+    longint     waves_before;
+    set_shader(1, 3, 1, 4);
+
+    // delays of an idle partition from a record to its first wave and from a credit to the next wave
+    hold_credits = 1;
+    send(12, 1, 1, 0);
+    entry = newest_task();
+    idle_cycles(20);
+    latency = entry.first_wave_cycle - entry.record_cycle;
+    waves_before = model.waves_seen;
+    release_credits(1, cycle + 1);
+    returned_at = cycle + 1;
+    while (model.waves_seen == waves_before && cycle < returned_at + 20)
+      step();
+    resume = cycle - returned_at;
+    hold_credits = 0;
+    release_credits(-1, cycle + 1);
+    wait_idle(400);
+    $display("stray: first wave %0d cycles after its record, next wave %0d cycles after a credit", latency, resume);
+
+    // a credit before the first wave is dropped, one in the cycle of the wave is taken
+    for (int offset = -3; offset <= 0; offset++) begin
+      matched = model.error.matched;
+      hold_credits = 1;
+      send(12, 1, 1, 0);
+      entry = newest_task();
+      due = entry.record_cycle + latency + offset;
+      while (cycle < due)
+        step();
+      if (offset < 0)
+        cpl_credit = 1'b1;
+      else if (take_credit())
+        cpl_credit = 1'b1;
+      else
+        fail("no wave in the cycle of its credit");
+      idle_cycles(20);
+      if (entry.first_wave_cycle != entry.record_cycle + latency)
+        fail($sformatf("first wave %0d cycles after its record, %0d before", entry.first_wave_cycle
+                       - entry.record_cycle, latency));
+      if (entry.waves_issued != wave_credits + (offset < 0 ? 0 : 1))
+        fail($sformatf("%0d waves with %0d credits and a credit %0d cycles from the first wave",
+                       entry.waves_issued, wave_credits, offset));
+      if (model.error.matched != matched + (offset < 0 ? 1 : 0))
+        fail($sformatf("credit %0d cycles from the first wave: %0d cpl_error", offset, model.error.matched - matched));
+      hold_credits = 0;
+      release_credits(-1, cycle + 1);
+      wait_idle(400);
+    end
+
+    // every issued wave's credit back, then a credit in the cycle before the next wave or in its cycle
+    if (resume < 3)
+      fail($sformatf("next wave %0d cycles after a credit, too soon to place a credit between", resume));
+    for (int offset = -1; offset <= 0; offset++) begin
+      matched = model.error.matched;
+      hold_credits = 1;
+      send(12, 1, 1, 0);
+      entry = newest_task();
+      idle_cycles(20);
+      release_credits(wave_credits, cycle + 1);
+      returned_at = cycle + 1;
+      due = returned_at + resume + offset;
+      while (cycle < due)
+        step();
+      if (offset < 0)
+        cpl_credit = 1'b1;
+      else if (take_credit())
+        cpl_credit = 1'b1;
+      else
+        fail("no wave in the cycle of its credit");
+      idle_cycles(20);
+      if (entry.waves_issued != 2 * wave_credits + (offset < 0 ? 0 : 1))
+        fail($sformatf("%0d waves with %0d credits returned and a credit %0d cycles from the next wave",
+                       entry.waves_issued, wave_credits, offset));
+      if (model.error.matched != matched + (offset < 0 ? 1 : 0))
+        fail($sformatf("credit %0d cycles from the next wave: %0d cpl_error", offset, model.error.matched - matched));
+      hold_credits = 0;
+      release_credits(-1, cycle + 1);
+      wait_idle(400);
+    end
+  endtask
+
   task automatic run_reset();
     launch_task entry;
     longint     waves_before;
@@ -1029,6 +1117,7 @@ module mwl_partition_tb;
       "refcap":  begin wg_waves = 1; last_lanes = 9;  wave_credits = 16; cycle_limit = 80000; end
       "collide": begin wg_waves = 1; last_lanes = 20; wave_credits = 1;  cycle_limit = 40000; end
       "reset":   begin wg_waves = 4; last_lanes = 5;  wave_credits = 8;  cycle_limit = 40000; end
+      "stray":   begin wg_waves = 1; last_lanes = 32; wave_credits = 2;  cycle_limit = 10000; end
       default: begin
         $display("error: unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -1059,6 +1148,7 @@ module mwl_partition_tb;
       "refcap":  run_refcap();
       "collide": run_collide();
       "reset":   run_reset();
+      "stray":   run_stray();
       default: ;
     endcase
     wait_idle(2000);

@@ -163,6 +163,7 @@ module mwl_top_tb;
   int released_in_epoch = 0;
   longint accepted_total = 0;
   longint released_total = 0;
+  realtime accept_times[$];
   bit enable_possible = 0;
 
   // shader arrays
@@ -322,6 +323,7 @@ module mwl_top_tb;
     last_release_cycle = -1;
     accepted_in_epoch = 0;
     released_in_epoch = 0;
+    accept_times.delete();
     idle_known = 0;
     for (int p = 0; p < PARTITIONS; p++) begin
       part_task[p] = null;
@@ -398,6 +400,7 @@ module mwl_top_tb;
       waiting_by_draw[t.draw_id] = t;
     accepted_in_epoch++;
     accepted_total++;
+    accept_times.push_back($realtime);
   endfunction
 
   function automatic void take_beat();
@@ -675,6 +678,19 @@ module mwl_top_tb;
       idle_known = 1;
       enable_possible = 0;
     end
+  endfunction
+
+  // TASKS_IN returns 0 or a count that held no more than 24 hclk cycles before the data phase
+  function automatic realtime check_count_age(ahb_xfer x);
+    longint value = longint'(x.rdata);
+    realtime age = 0.0;
+    if (value > accept_times.size())
+      fail($sformatf("TASKS_IN read %0d with %0d records accepted", value, accept_times.size()));
+    else if (value > 0 && value < accept_times.size())
+      age = (x.accept_time - accept_times[value]) / hclk_period;
+    if (age > 24.0)
+      fail($sformatf("TASKS_IN read %0d, a count that last held %0.1f hclk cycles before the data phase", value, age));
+    return age;
   endfunction
 
   function automatic void complete_xfer(ahb_xfer x);
@@ -1466,6 +1482,45 @@ module mwl_top_tb;
         push_random_tasks(2, 4, 128);
         wait_drained();
       end
+
+      // stray credit in the cycle before a first wave, measured from a task of the same shape
+      begin
+        launch_task probe;
+        launch_task target;
+        longint latency;
+        c.mask = 8'h01;
+        c.wg_size = {8'd1, 8'd1, 8'd32};
+        c.credits = 6'd2;
+        disable_launcher();
+        configure(c);
+        enable_launcher();
+        probe = make_task(12, 1, 1, 0);
+        push_task(probe);
+        wait_drained();
+        latency = probe.first_wave_cycle - probe.accept_cycle;
+        hclk_wait(20);
+        hold_credits = 1;
+        target = make_task(12, 1, 1, 0);
+        push_task(target);
+        wait_accepted(target);
+        // a request set at this falling edge puts cpl0_credit on the port in the cycle before the first wave
+        while (cycle < target.accept_cycle + latency - 2)
+          @(negedge clk);
+        stray_credit_request[0] = 1;
+        clk_wait(40);
+        if (target.first_wave_cycle != target.accept_cycle + latency)
+          fail($sformatf("first wave %0d cycles after acceptance, %0d before", target.first_wave_cycle
+                         - target.accept_cycle, latency));
+        if (target.waves_seen != 2)
+          fail($sformatf("%0d waves with 2 credits and a stray credit before the first", target.waves_seen));
+        poll_status(STATUS_COMPLETION_ERROR, 1'b1, "completion_error, stray credit in the cycle before a first wave");
+        write_ok(ADDR_STATUS, 32'h08);
+        poll_status(STATUS_COMPLETION_ERROR, 1'b0, "completion_error cleared", 1);
+        hold_credits = 0;
+        wait_drained();
+        hclk_wait(20);
+        check_no_errors();
+      end
       write_ok(ADDR_STATUS, 32'h1C);
       read_reg(ADDR_STATUS, status);
       check_counters();
@@ -1586,6 +1641,44 @@ module mwl_top_tb;
         read_reg(ADDR_CTRL, value);
         wait_drained();
       end
+
+      // TASKS_IN read at edge 0 after a fabric reset, with a record accepted in every cycle, once after a long
+      // reset and then at several phases after the minimum one. No snapshot after the reset can have crossed
+      // both ways by that data phase, so the read must return 0.
+      rr_ready_percent = 100;
+      for (int round = 0; round < 5; round++) begin
+        int length = round == 0 ? 60 : FABRIC_RESET_CYCLES;
+        ahb_xfer x = new(0, ADDR_TASKS_IN, 0);
+        int accepted_before;
+        realtime start;
+        realtime age;
+        c = default_config();
+        c.wg_size = {8'd1, 8'd1, 8'd32};
+        disable_launcher();
+        configure(c);
+        enable_launcher();
+        accepted_before = accepted_in_epoch;
+        for (int j = 0; j < 160 + 2 * length + 40; j++)
+          push_task(make_task(1, 1, 1, 0));
+        while (accepted_in_epoch < accepted_before + 160)
+          clk_wait(1);
+        clk_wait(round);
+        accepted_before = accepted_in_epoch;
+        start = $realtime;
+        fabric_reset(length, x);
+        ahb_finish(x);
+        age = check_count_age(x);
+        if (x.rdata != 0)
+          fail($sformatf("TASKS_IN read %0d at edge 0 after a fabric reset of %0d cycles, before any snapshot after it",
+                         x.rdata, length));
+        $display("fabric reset of %0d cycles: %0d records accepted in %0.0f clk cycles, TASKS_IN at edge 0 read %0d%s", length,
+                 accepted_in_epoch - accepted_before, ($realtime - start) / clk_period, x.rdata,
+                 x.rdata == 0 ? "" : $sformatf(", %0.1f hclk cycles old", age));
+        wait_idle(600);
+        enable_launcher();
+        wait_drained();
+      end
+      rr_ready_percent = 90;
       check_counters();
     endtask
 
