@@ -929,6 +929,19 @@ module mwl_partition_tb;
     wait_idle(400);
   endtask
 
+  // a credit in cycle due, before a wave (offset < 0) or in the wave's own cycle
+  task automatic stray_credit(int due, int offset);
+    while (cycle < due)
+      step();
+    if (offset < 0)
+      cpl_credit = 1'b1;
+    else if (take_credit())
+      cpl_credit = 1'b1;
+    else
+      fail("no wave in the cycle of its credit");
+    idle_cycles(20);
+  endtask
+
   task automatic run_stray();
     launch_task entry;
     int         latency;
@@ -963,15 +976,7 @@ module mwl_partition_tb;
       send(12, 1, 1, 0);
       entry = newest_task();
       due = entry.record_cycle + latency + offset;
-      while (cycle < due)
-        step();
-      if (offset < 0)
-        cpl_credit = 1'b1;
-      else if (take_credit())
-        cpl_credit = 1'b1;
-      else
-        fail("no wave in the cycle of its credit");
-      idle_cycles(20);
+      stray_credit(due, offset);
       if (entry.first_wave_cycle != entry.record_cycle + latency)
         fail($sformatf("first wave %0d cycles after its record, %0d before", entry.first_wave_cycle
                        - entry.record_cycle, latency));
@@ -997,15 +1002,7 @@ module mwl_partition_tb;
       release_credits(wave_credits, cycle + 1);
       returned_at = cycle + 1;
       due = returned_at + resume + offset;
-      while (cycle < due)
-        step();
-      if (offset < 0)
-        cpl_credit = 1'b1;
-      else if (take_credit())
-        cpl_credit = 1'b1;
-      else
-        fail("no wave in the cycle of its credit");
-      idle_cycles(20);
+      stray_credit(due, offset);
       if (entry.waves_issued != 2 * wave_credits + (offset < 0 ? 0 : 1))
         fail($sformatf("%0d waves with %0d credits returned and a credit %0d cycles from the next wave",
                        entry.waves_issued, wave_credits, offset));
