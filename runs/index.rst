@@ -64,6 +64,13 @@ ab5ce78  mwl_top        32     swap, sign-off         +25.2   0        +2.9 (FF)
 5b0fd00  mwl_partition  32     first ECO round        +15.5   0        -3.9 (FF)      0         0        n/a     release run; extracted before repair; 5,546 s
 5b0fd00  mwl_partition  32     second ECO, sign-off   +19.2   0        +1.6 (FF)      0         0        30,190  release 1.0: SIGNOFF PASS, 28; release bars 29
 5b0fd00  mwl_top        32     swap, sign-off         +28.2   0        +1.1 (FF)      0         0        35,669  release 1.0: SIGNOFF PASS, 30; release bars 31
+899dbaf  mwl_partition  32     global placement       +94.6   0        not run        not run   not run  24,518  wave credit mend; worst path u_payload.read_addr[6]
+899dbaf  mwl_partition  32     clock tree             +52.2   0        +10.0          not run   not run  28,313  1,521 hold buffers, one leaf split
+899dbaf  mwl_partition  32     global route           +26.0   0        +10.0          0         not run  28,858  397 hold buffers; no RSZ-0064 left
+899dbaf  mwl_partition  32     first ECO round        +11.2   0        +7.6           0         0        n/a     extracted after the round; 7,384 nets, one attempt
+a77f7bb  mwl_partition  32     second ECO, sign-off   +16.6   0        +9.2 (FF)      0         0        29,191  SIGNOFF PASS, 28; stage WNS missed (78.0 ps)
+a77f7bb  mwl_top        32     global placement       +34.6   0        not run        not run   not run  31,100  views of the partition above
+a77f7bb  mwl_top        32     clock tree             -26.8   -48.1    not read       not run   not run  34,345  read_ptr to clock gate _28875_/ENA
 =======  =============  =====  =====================  ======  =======  =============  ========  =======  ======  ====================================================
 
 The two ECO rows of this pass stopped before a routed result, so their WNS (the repair's estimate on partly new wires) is given as n/a, and DRC is the router's count of violations when it was stopped (runs/eco_rounds.rst). Rows marked trial ran on scripts that were changed before they were committed, and are kept for their diagnosis. The top's trial global route of this pass ran on the partition's views from before its ECO round, without the completion port buffers; its worst path, ``cpl2_valid`` into partition 2 (-88.4 ps), hung the partition pin on a chain down to the spine and back, which the port buffers in the edge strip now avoid. Its trial detailed route stalled at about 180 violations on M5 and M6 from the fifth iteration and was stopped. The top's trial clock tree ran on partition views written from the partition's global route. Its worst path, ``rr_ready`` through a 32-bit carry chain into the release count (-147.3 ps), led to the RTL change of the tracker that counts the registered handshake.
@@ -84,3 +91,4 @@ Records:
 - Top second pass and sign-off run (``mwl_top_signoff.rst``)
 - Release run (``release_run.rst``)
 - Partition port buffers and ECO margins trial (``partition_port_buffers.rst``)
+- Port defects run (``port_defects_run.rst``)

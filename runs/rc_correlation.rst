@@ -11,9 +11,9 @@ Run
 ---
 
 ========  ================================================================
-database  ``build/mwl_partition/routed.odb`` (sha256 ``c51f7a1296acd2a1``)
-checkout  commit 5b0fd00
-result    PASS: M2 to M6 within 10%, worst M4 C +2.0%
+database  ``build/mwl_partition/routed.odb`` (sha256 ``9c40dac724a4356d``)
+checkout  commit a77f7bb with uncommitted changes
+result    PASS: M2 to M6 within 10%, worst M4 C +3.5%
 ========  ================================================================
 
 Per layer
@@ -22,18 +22,18 @@ Per layer
 ================================  ========  ===========  =========================  ====================  ================  ========================  ===================  ================
 layer                             segments  length (um)  R before routing (ohm/um)  R extracted (ohm/um)  R difference (%)  C before routing (fF/um)  C extracted (fF/um)  C difference (%)
 ================================  ========  ===========  =========================  ====================  ================  ========================  ===================  ================
-M2                                133396    57221        29.71                      29.71                 +0.0              0.1828                    0.1807               +1.2
-M3                                167692    134648       31.29                      31.29                 +0.0              0.1735                    0.1730               +0.3
-M4                                63582     93876        18.04                      18.04                 +0.0              0.2059                    0.2019               +2.0
-M5                                24315     86706        18.99                      18.99                 +0.0              0.1919                    0.1901               +0.9
-M6                                7062      49791        11.88                      11.88                 +0.0              0.2040                    0.2017               +1.1
-signal wires, placement estimate  358517    384526       22.96                      23.23                 -1.2              0.1894                    0.1867               +1.4
-clock wires, tree estimate        37530     37716        24.56                      24.16                 +1.6              0.1924                    0.1937               -0.7
-V1 (ohm a via)                    91365     n/a          17.20                      17.20                 +0.0              n/a                       n/a                  n/a
-V2 (ohm a via)                    221442    n/a          17.20                      17.20                 +0.0              n/a                       n/a                  n/a
-V3 (ohm a via)                    87017     n/a          17.20                      17.20                 +0.0              n/a                       n/a                  n/a
-V4 (ohm a via)                    32308     n/a          11.80                      11.80                 +0.0              n/a                       n/a                  n/a
-V5 (ohm a via)                    13780     n/a          11.80                      11.80                 +0.0              n/a                       n/a                  n/a
+M2                                126700    53409        29.71                      29.71                 +0.0              0.1828                    0.1785               +2.4
+M3                                159096    127452       31.29                      31.29                 +0.0              0.1735                    0.1700               +2.1
+M4                                57676     88833        18.04                      18.04                 +0.0              0.2059                    0.1990               +3.5
+M5                                20058     80907        18.99                      18.99                 +0.0              0.1919                    0.1878               +2.2
+M6                                5244      46075        11.88                      11.88                 +0.0              0.2040                    0.1992               +2.4
+signal wires, placement estimate  333163    360632       22.96                      23.25                 -1.2              0.1894                    0.1840               +2.9
+clock wires, tree estimate        35611     36044        24.56                      24.31                 +1.0              0.1924                    0.1906               +1.0
+V1 (ohm a via)                    89220     n/a          17.20                      17.20                 +0.0              n/a                       n/a                  n/a
+V2 (ohm a via)                    210694    n/a          17.20                      17.20                 +0.0              n/a                       n/a                  n/a
+V3 (ohm a via)                    80134     n/a          17.20                      17.20                 +0.0              n/a                       n/a                  n/a
+V4 (ohm a via)                    27486     n/a          11.80                      11.80                 +0.0              n/a                       n/a                  n/a
+V5 (ohm a via)                    10230     n/a          11.80                      11.80                 +0.0              n/a                       n/a                  n/a
 ================================  ========  ===========  =========================  ====================  ================  ========================  ===================  ================
 
 The rows below the layers are shown, not judged. They compare the single signal value that placement uses before any layer is assigned, and the clock tree's value, with the extracted values over every layer of those nets, and each cut layer's resistance a via, which the estimate adds apart from the wires, with the extracted mean.

@@ -1,18 +1,18 @@
 name,figure,value
 mwl_partition,bench_first_wave_cycles,8
 mwl_partition,bench_stream_waves_per_kcycle,1000
-mwl_partition,cell_area_um2,5444.35
+mwl_partition,cell_area_um2,5364.49
 mwl_partition,core_area_um2,19855.9
 mwl_partition,die_area_um2,20178.7
 mwl_partition,excepted_endpoints,0
 mwl_partition,exceptions,4
-mwl_partition,hold_slack_ns,0.001626
+mwl_partition,hold_slack_ns,0.009161
 mwl_partition,period_ns,1.25
-mwl_partition,power_mw,36.9128
-mwl_partition,setup_slack_ns,0.019186
+mwl_partition,power_mw,36.7566
+mwl_partition,setup_slack_ns,0.016644
 mwl_partition,synth_cells,23922
 mwl_partition,timed_endpoints,33576
-mwl_partition,wire_length_um,415650
+mwl_partition,wire_length_um,390234
 mwl_top,bench_waves_per_kcycle,8000
 mwl_top,cell_area_um2,7535.43
 mwl_top,core_area_um2,221801

@@ -1,0 +1,86 @@
+Port defects run
+================
+
+Release 1.0 (``5b0fd00``) had three faults at its ports and two in its set-up, each mended in the RTL, the constraints or the technology set-up at ``899dbaf``, ``1d85bd1`` and ``e14db9f``:
+
+- The expander counted a wave as outstanding at the edge of its issue, one cycle before the wave port drives it, while a credit reaches the count one cycle after its port cycle. A credit of cycle c was therefore judged against the waves of cycle c + 1, so a stray credit in the cycle before a wave was taken, and three waves went out with WAVE_CREDITS at 2. A credit is now judged against the count less the previous cycle's issue (``issue_q``).
+- The hclk copies of TASKS_IN and TASKS_OUT were cleared by the core reset alone, so a read soon after a fabric reset returned the count from before it (276, last held 64.4 hclk cycles before the data phase). They are now cleared by either reset.
+- The snapshot acknowledge reset to 0 while its synchronized request was still 1, so the holding registers reloaded in a core reset while hclk could be loading them. The acknowledge is now held at 1 through the core reset, as the bundle's is.
+- ``hresetn`` was bounded only by ``set_max_delay -ignore_clock_latency`` with no hold check, although the address-phase flag ``u_regs.held`` samples it on hclk. It is now an hclk input with the AHB-Lite budget (setup and hold, in both modes), and the bound without a removal check stays only on its paths to the reset synchronizer's ``RESETN`` pins. Sign-off's ``sdc`` check needs a budget for it, so the top's configuration gives it the AHB-Lite input budget (0 to 1.25 ns): the early run on the top's netlist failed ``sdc`` without it (``hresetn: no [[timing.port]] gives input_ns``) and passed with it.
+- The technology set-up wrote TT at 0 C and FF at 25 C. It now gives the kit's libraries' conditions (TT 0.7 V, 25 C; FF 0.77 V, 0 C). No stage reads these figures.
+
+Tests
+-----
+
+Each new test was run on release 1.0's RTL (its ``mwl_expander.v`` and ``mwl_cfg_cdc.v`` in a scratch checkout) and on the mended RTL, with ``signoff run ... --only lock,design,bench``:
+
+===========================  ====================================================================================  ==========
+run                          on release 1.0's RTL                                                                  mended RTL
+===========================  ====================================================================================  ==========
+partition ``stray``          ``wave issued with 2 waves already holding the 2 credits``                            pass
+top ``errors``               ``partition 0 issued a wave with 2 credits outstanding (limit 2)``                    pass
+top ``fabric_reset``         ``TASKS_IN read 276, a count that last held 64.4 hclk cycles before the data phase``  pass
+``make check-cdc-snapshot``  holding registers changed between the acknowledge and the load in 16 of 48 phases     pass
+===========================  ====================================================================================  ==========
+
+With mutants and coverage (``make bench-mwl_partition``, ``make bench-mwl_top``): partition 30 of 30 and 19 of 20 mutants, lines and branches 100%; top 29 of 30 and 19 of 20, lines 99.6% and branches 99.7%. The survivors are those listed in the testbench notes. CI (``.ci/run`` with an empty HOME in a fresh clone of ``5181ba9``): ``ci: 19 passed, 0 failed`` in 12 min 35 s.
+
+Run
+---
+
+``make finish views handoff BLOCK=mwl_partition`` at ``899dbaf`` in a checkout of its own, its ``build`` a link to an empty folder, from 20:23:22 on 2026-12-27, and then ``make signoff`` in the same checkout and folder at ``a77f7bb`` from 22:53:54. Between the two commits no input of the partition's layout stages changed except the partition's design description (its bench list), so ``make signoff`` ran the partition's synthesis again (38 s, the same netlist) and its hand-off set (308 s) and went on to the lanes.
+
+==================  ========  ==============================================================================
+stage               time      result
+==================  ========  ==============================================================================
+synthesis           39 s      23,922 cells (sign-off's count)
+floorplan           57 s
+placement           150 s     WNS +94.6 ps, 24,518 cells
+clock tree          473 s     WNS +52.2 ps, 1,521 hold buffers, one leaf split (57.6 ps)
+global route        469 s     WNS +26.0 ps, overflow 0, 397 hold buffers
+detailed route      1,817 s   0 violations
+first ECO round     2,417 s   6 ports buffered, 42 buffers in 29 nets and 5 drivers sized up for slew, 241
+                              hold buffers; 7,384 nets routed again, clean in one attempt
+second ECO round    3,088 s   4 slew buffers in 2 nets, 40 hold buffers; 1,606 nets routed again, clean in
+                              the third attempt (two stopped on DRT-1231 at a D and an SE pin)
+finish              86 s      WNS +16.6 ps, 29,191 cells
+views               126 s     LEF and one Liberty file for each corner, each in a session of its own
+==================  ========  ==============================================================================
+
+The partition's layout took 150 min, against about 3 h 45 min for release 1.0's (detailed route 50 min, ECO rounds 92 and 56 min there).
+
+Partition sign-off and own checks
+---------------------------------
+
+``signoff run signoff/mwl_partition.toml -j 3 --record``, in the partition's lane of ``make signoff``, 2,504 s: **SIGNOFF PASS mwl_partition: 28 passed**; not applicable: frozen, antenna, rebuilt, levels, faults, record (it wrote 14 figures to ``runs/signoff.csv``).
+
+========================  =================  ==============
+figure                    release 1.0        this run
+========================  =================  ==============
+setup at SS               +19.2 ps           +16.6 ps
+hold at FF                +1.6 ps            +9.2 ps
+synthesized cells         23,922             23,922
+final cells               30,190             29,191
+cell area                 5,444.4 um2        5,364.5 um2
+wire length               415,650 um         390,234 um
+power at TT               36.91 mW           36.76 mW
+========================  =================  ==============
+
+The size check passes (23,922 synthesized cells against 1.5 times the planned 24,000). The top's synthesized netlist, on partition views from its placement, gave 18,975 cells in ``signoff run signoff/mwl_top.toml --only size`` (1.5 times 16,000 is 24,000).
+
+Own checks, in the same lane: scan shift (8 chains, 7,747 scan flops), reset-x on the RTL and the final netlist, SLVT share 6.46% (1,887 of 29,191 cells), channels, floorplan and RC correlation (worst M4 C +3.5%) pass, and each bad case fails them as it must. The stage-WNS check fails:
+
+::
+
+  stage      wns_ps  margin_ps  signoff_ps  difference_ps
+  place        94.6       30.0        16.6          +78.0
+  cts          52.2       35.0        16.6          +35.6
+  groute       26.0       30.0        16.6           +9.4
+  FAIL stage_wns worst place +78.0 ps from signed-off 16.6 ps, limit 50 ps
+
+The worst path is the same at every stage, ``u_payload.front_first`` to ``u_payload.read_addr[6]``. Placement times it with the estimated 380 ps at both flops. The tree clocks the launch flop at 383.9 ps and the capture flop at 331.3 ps (16.8 ps of reconvergence credit), which takes 35.8 ps, and after routing the launch is at 415.3 ps and the capture at 353.6 ps (19.0 ps credit), 42.7 ps in all. The routed data path is 34 ps longer than placement's estimate (1,125.8 ps against 1,092.4 ps). Placement therefore reads 78 ps better than sign-off. Release 1.0's placement read +21.4 ps against +19.2 ps signed off. The target is missed and stands in the pending list. Closing it needs the capture flops' leaf to be brought to the tree's target or the estimate to allow for their early clock, and then a new layout from the clock tree.
+
+Top
+---
+
+The top's layout runs beside the partition's lane at 12 threads: synthesis, floorplan (285 s), placement (545 s, WNS +34.6 ps, 31,100 cells), clock tree (534 s, WNS -26.8 ps on ``u_intake.read_ptr`` to the clock gate ``_28875_/ENA``, after two hold buffers on its first net).

@@ -12,10 +12,10 @@ Figures at SS rest on the SRAMs' typical-only Liberty, so they are estimates. Ea
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition setup | 1.25 ns at SS, 5% OCV | WNS +19.2 ps after both ECO rounds, sign-off's figure; SIGNOFF PASS | release 1.0: `make signoff` at 5b0fd00 (`signoff run signoff/mwl_partition.toml -j 3 --record`), runs/release_run.rst; the same figures in the build of ed18322, runs/mwl_partition_closure.rst |
+| partition setup | 1.25 ns at SS, 5% OCV | WNS +16.6 ps after both ECO rounds, sign-off's figure; SIGNOFF PASS (release 1.0: +19.2 ps) | `make signoff` at a77f7bb, runs/port_defects_run.rst (`signoff run signoff/mwl_partition.toml -j 3 --record`); release 1.0: `make signoff` at 5b0fd00, runs/release_run.rst |
 | top setup | 1.25 ns at SS, 5% OCV | WNS +28.2 ps after both ECO rounds and the threshold swap, sign-off's figure; SIGNOFF PASS | release 1.0: `make signoff` at 5b0fd00 (`signoff run signoff/mwl_top.toml -j 11 --record`), runs/release_run.rst |
-| hold in every mode at SS and FF | met after routing | partition +1.6 ps at FF, +9.5 ps at SS; top +1.1 ps at FF in both modes, +18.7 ps at SS | release 1.0, runs/release_run.rst |
-| partition size | about 24,000 cells, TASKS 32 to 64 | 23,425 cells synthesized at TASKS = 32, 24,557 placed | runs/tasks_sizing.rst; build of 8e75867, runs/mwl_partition_rebuild.rst |
+| hold in every mode at SS and FF | met after routing | partition +9.2 ps at FF, +25.9 ps at SS; top (release 1.0) +1.1 ps at FF in both modes, +18.7 ps at SS | partition: `make signoff` at a77f7bb, runs/port_defects_run.rst; top: release 1.0, runs/release_run.rst |
+| partition size | about 24,000 cells, TASKS 32 to 64 | 23,922 cells synthesized at TASKS = 32, 24,518 placed, 29,191 final | `make signoff` at a77f7bb, runs/port_defects_run.rst |
 | top size | about 16,000 cells | release 1.0 (5b0fd00): 19,075 synthesized, 31,145 placed, 35,669 final | release 1.0: `make signoff` at 5b0fd00, runs/signoff.csv and runs/release_run.rst; placed count from the build of 9c75ee2, whose global route release 1.0 repeats byte for byte (runs/mwl_top_trial.rst) |
 | whole block | about 208,000 placed cells | release 1.0 (5b0fd00), eight partitions and the top: 227,601 placed, 277,189 final. Most of the cells added after synthesis come from each partition's clock tree stage (the tree and 2,533 hold buffers) and from the top's placement repair (9,476 buffers on the long nets to the partitions' input pins) | the partition and top rows; the partition's 30,190 final cells in runs/index.rst; runs/mwl_partition_closure.rst |
 | partition outline | 53% starting utilization | 149.472 x 135.000 um die (20,178.72 um2), core 149.472 x 132.840 um, 52.9% at the floorplan; fixed at RTL freeze and locked | runs/rtl_freeze.rst |
@@ -23,37 +23,34 @@ Figures at SS rest on the SRAMs' typical-only Liberty, so they are estimates. Ea
 | first-wave latency | at most 10 cycles | 8 cycles (`bench_first_wave_cycles`) | `signoff run signoff/mwl_partition.toml --only lock,design,bench,mutants`, commit d1dca32 |
 | throughput | at least 7,990 waves per 1,000 cycles | 8,000 (`bench_waves_per_kcycle`) | `signoff run signoff/mwl_top.toml --only lock,design,bench,mutants`, commit d1dca32 |
 | mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 19 of 20; top 29 of 30 and 19 of 20; the survivors are listed with their reasons in doc/verification.rst | the same two runs, and every CI run |
-| SLVT share | at most 25% of cells | 6.35% partition, 3.47% top, final databases | `make check-slvt` in release 1.0's `make signoff` run |
+| SLVT share | at most 25% of cells | partition 6.46%; top 3.47% (release 1.0); final databases | `make check-slvt` in the partition lane of `make signoff` at a77f7bb, runs/port_defects_run.rst; top: release 1.0's `make signoff` run |
 | idle power | at most 15% of full load | 0.0557 (idle 4.317 mW, full load 77.546 mW) | `make check-power-ratio` in release 1.0's `make signoff` run |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.39% VDD, 0.38% VSS; top 0.84% VDD, 0.95% VSS (with the partition's drop behind each bump) | release 1.0's sign-off runs, runs/release_run.rst |
-| RC correlation | M2 to M6 within 10% of OpenRCX on the routed partition | met: worst M4 C +2.0%, every layer's resistance equal | `make check-rc` in release 1.0's `make signoff` run, runs/rc_correlation.rst |
-| stage WNS | placement, clock tree and global route within 50 ps of signed-off WNS | partition +21.4, +36.7 and +30.7 ps against +19.2 ps, worst 17.5 ps off; top +30.8, +3.2 and +31.1 ps against +28.2 ps, worst 25.0 ps off | `make check-stage-wns` in release 1.0's `make signoff` run (partition) and by hand on its top, runs/release_run.rst |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.43% VDD, 0.38% VSS; top (release 1.0) 0.84% VDD, 0.95% VSS (with the partition's drop behind each bump) | partition: `make signoff` at a77f7bb, runs/port_defects_run.rst; top: release 1.0's sign-off run, runs/release_run.rst |
+| RC correlation | M2 to M6 within 10% of OpenRCX on the routed partition | met: worst M4 C +3.5%, every layer's resistance equal | `make check-rc` in `make signoff` at a77f7bb, runs/port_defects_run.rst, runs/rc_correlation.rst |
+| stage WNS | placement, clock tree and global route within 50 ps of signed-off WNS | **missed** by the partition: +94.6, +52.2 and +26.0 ps against +16.6 ps, placement 78.0 ps off (signoff/pending); top (release 1.0) +30.8, +3.2 and +31.1 ps against +28.2 ps, worst 25.0 ps off | partition: `make check-stage-wns` in `make signoff` at a77f7bb, runs/port_defects_run.rst; top: release 1.0, runs/release_run.rst |
 
 ## Status
 
-**Release 1.0 is commit 5b0fd00, and both levels are signed off in it (SIGNOFF PASS at each level in its `make signoff` run).** One `make signoff` run at that commit, from an empty build folder, built both levels from their sources to GDS and judged them: SIGNOFF PASS for the partition (28 passed) and for the top (30 passed), every own check of both levels passing and each check's bad input failing it (runs/release_run.rst). The release bars, `signoff run signoff/NAME.toml --release` on that build, give SIGNOFF PASS for the partition (29 passed, the record check equal) and for the top (31 passed, the record check equal; 56 min at `-j 14` on 2026-12-27, after a first attempt on that build had been stopped at 26 checks passed and none failed; runs/release_run.rst).
+**The design as it stands is not signed off at both levels yet.** Release 1.0 (commit 5b0fd00) was signed off at both levels (SIGNOFF PASS in its `make signoff` run and with the release bars, runs/release_run.rst), but it has five faults that are mended since: a stray wave credit in the cycle before a wave was taken, so a partition could hold more waves than WAVE_CREDITS; TASKS_IN and TASKS_OUT returned the count from before a fabric reset; the counter snapshot could reload under a core reset while hclk was loading it; `hresetn` was not timed as the synchronous hclk input that the address-phase capture samples; and the technology set-up gave TT and FF each other's temperature. runs/port_defects_run.rst records the mends, the tests that fail on release 1.0's RTL and pass on the mended one, and the new layout.
 
-- Partition: setup +19.2 ps at SS, hold +1.6 ps at FF, no slew pin over (worst 0.2891 ns), clock slew 47.4 ps at TT, port skew 40.4 ps, IR 0.39% VDD and 0.38% VSS, DRC, LVS, equivalence, gate-level simulation, coverage and mutants. Its final database is byte for byte that of the signed-off build of ed18322.
-- Top, on the partition's views: setup +28.2 ps at SS, hold +1.1 ps at FF in both modes, no slew or capacitance pin over (worst 0.2923 ns), clock slew 48.0 ps at TT, port skew 32.4 ps (`clk`) and 57.2 ps (`hclk`), IR 0.84% VDD and 0.95% VSS, DRC, LVS, levels on the partition's run, power 303.2 mW at TT. Its final database is byte for byte that of the top of 8ea750c, which had passed the release bars before (runs/mwl_top_trial.rst).
-- Own checks: scan shift (8 partition chains; 72 top chains, 69,166 scan flops), reset-x on the final netlists, SLVT share, channels, both floorplans, RC correlation, stage WNS (the partition's in the run; the top's by hand on the same build, since the script at 5b0fd00 left it out: it now runs it and its bad case after the top's sign-off), flat timing (both netlists and every partition copy's SPEF: setup +3.4 ps at SS, hold +1.1 ps at FF), idle power ratio 0.0557 and the hand-off read-back of both levels (12 sessions, every figure equal to sign-off's).
+The new layout comes from one `make signoff` run at a77f7bb, whose flow inputs are those of this commit (the partition's layout stages first ran at 899dbaf, whose partition inputs are the same):
 
-The run's wall time was 3 h 48 min in a first invocation (20:11:32 to about 23:59 on 2026-12-26, ended with the session that ran it while the partition's hand-off set was written) and 5 h 25 min (19,533 s) in a second one in the same folder at the same commit, started at 00:18:41 on 2026-12-27, which went on from the finished stages through their content stamps and wrote the partition's hand-off set again: about 9 h 15 min in all at 12 threads, far over the six-hour aim, so the release build did not fit in one session. The second invocation also ran the partition's release bars and a probe beside the top's layout. The top's layout alone took 3 h 53 min, slowed in its first two hours by the partition's sign-off and a probe beside it (global route 2,455 s against 1,804 s alone).
-
-The partition's timing views carry pin limits (commit 9c75ee2): each input a `max_transition` of the library's 320 ps less the partition's own wire from the pin (145 to 319 ps), each output a `max_capacitance` at the model's table range. Without them, 2,626 of the 5,160 partition input pins of the top read over 320 ps at SS, up to 2.17 ns, and no check judged them (doc/integration.rst, Pin limits of the partition's timing model). Each view is written in a session with its one corner loaded, from constraints without a driving cell.
-
-Before the release run, the partition of ed18322 and the top of ab5ce78 were signed off in runs of their own (runs/mwl_partition_closure.rst, runs/mwl_top_trial.rst); `runs/signoff.csv` now holds release 1.0's figures.
+- Partition: **SIGNOFF PASS** (28 passed, `signoff run signoff/mwl_partition.toml -j 3 --record`): setup +16.6 ps at SS, hold +9.2 ps at FF, no slew or capacitance pin over (worst 0.2896 ns), clock slew 44.9 ps at TT, port skew 58.3 ps (limit 62.5), IR 0.43% VDD and 0.38% VSS, 29,191 cells, DRC, LVS, equivalence, gate-level simulation, coverage and mutants. Its layout took 150 min. Its own checks pass except stage WNS, which is missed: placement reads +94.6 ps against +16.6 ps signed off (78.0 ps off, target 50), because the tree clocks the worst path's capture flop 43 ps before its launch flop and routing adds 34 ps. The miss stands in signoff/pending.
+- Top: its layout on the new partition views runs in the same `make signoff` run and had not finished when this was written (placement +34.6 ps, clock tree -26.8 ps at SS before the global route's repair); runs/port_defects_run.rst gives the stage it reached.
+- No release has been cut from the mended design. The top's layout, its sign-off and own checks, and the release bars at both levels are still to run; `make signoff` at this commit goes on from the stages that its build folder holds.
 
 Weaknesses known and not yet fixed:
-- Machine time: the rebuild with both sign-off runs took about 9 h 15 min of wall time in release 1.0's run (about 7 h from the stage times measured alone), over the six-hour aim. The partition's detailed route and two ECO rounds are most of it (50, 92 and 56 minutes). A probe of the last round at 3 ps / 3% routed 370 nets in place of 1,995, clean in one attempt, and gave setup +22.7 ps and hold +1.2 ps in sign-off's timing checks, but saved only about a third of the router's CPU time, since its passes over the whole partition cost most of it (runs/partition_port_buffers.rst); it is not taken.
-- Hold at FF is thin: +1.1 ps at the top and +1.6 ps in the partition; flat timing of this build reads +1.1 ps as well, so no copy of the partition loses hold at the top, but a margin of a few picoseconds for a variation that the views do not carry is not there.
-- The partition's port buffers stand a median 111 um from their pins (`pw_data[253]` about 143 um, so its input limit is 145 ps; `rst_n` 137 um, limit 234 ps), and the top's reset net runs through a chain of 15 repeaters to the partitions' `rst_n` pins. Moving the buffers to the pins cost 47 ps at global route in a trial (runs/partition_port_buffers.rst).
-- The swap stage checks hold in func mode only (shift-mode hold passed at sign-off). The first ECO round repairs its new nets on wire-load models (EST-0027). The partition's global-route hold repair leaves one endpoint (RSZ-0064, `u_granule_list.next_granule[300]/SI`, -7.2 ps), which the first ECO round mends.
+- Stage WNS of the partition, as above: the placement estimate sees neither the early clock of the `u_payload.read_addr` flops nor the routed detour on their inputs.
+- Machine time: release 1.0's rebuild with both sign-off runs took about 9 h 15 min of wall time (about 7 h from the stage times measured alone), over the six-hour aim. In the run of a77f7bb the partition's layout took 150 min (detailed route 30 min, ECO rounds 40 and 51 min), against about 3 h 45 min in release 1.0's.
+- The partition's port skew is 58.3 ps against a limit of 62.5 ps (`reset_n` register 58 ps ahead of the mean at SS), and the top's hold at FF was +1.1 ps in release 1.0; a margin of a few picoseconds for a variation that the views do not carry is not there.
+- In release 1.0 the partition's port buffers stood a median 111 um from their pins (`pw_data[253]` about 143 um, so its input limit is 145 ps), and the top's reset net ran through a chain of 15 repeaters to the partitions' `rst_n` pins. Moving the buffers to the pins cost 47 ps at global route in a trial (runs/partition_port_buffers.rst).
+- The swap stage checks hold in func mode only (shift-mode hold passed at sign-off). The first ECO round repairs its new nets on wire-load models (EST-0027).
 
-**RTL freeze:** the RTL of both levels is frozen at commit cb3d7bb (runs/rtl_freeze.rst). A paced task needs 16G waves for eight waves per cycle, one record cycle more than the 8(2G - 1) of the first plan (see the review table, R4).
+**RTL:** the RTL of both levels was frozen at commit cb3d7bb (runs/rtl_freeze.rst); its only changes since are the mends of 899dbaf (the wave credit count) and 1d85bd1 (the counter snapshot and its copies). A paced task needs 16G waves for eight waves per cycle, one record cycle more than the 8(2G - 1) of the first plan (see the review table, R4).
 
 ## Building
 
-The project needs these tools on the PATH: `signoff` (the sign-off command, which judges every level), OpenROAD, Yosys with `read_slang`, Verilator, Tcl and `jq`, and `PYTHON_EXE` naming a Python interpreter with the `klayout` module (GDS streaming, the layout pictures and the hand-off GDS outline check). The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`. `make model` also needs `rumur` (Debian package) and a C compiler.
+The project needs these tools on the PATH: `signoff` (the sign-off command, which judges every level), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, Tcl and `jq`, and `PYTHON_EXE` naming a Python interpreter with the `klayout` module (GDS streaming, the layout pictures and the hand-off GDS outline check). The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`. `make model` also needs `rumur` (Debian package) and a C compiler.
 
 | command | what it does |
 |---|---|
