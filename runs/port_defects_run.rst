@@ -52,6 +52,9 @@ The partition's layout took 150 min, against about 3 h 45 min for release 1.0's 
 Partition sign-off and own checks
 ---------------------------------
 
+.. image:: port_defects_partition.png
+   :width: 60%
+
 ``signoff run signoff/mwl_partition.toml -j 3 --record``, in the partition's lane of ``make signoff``, 2,504 s: **SIGNOFF PASS mwl_partition: 28 passed**; not applicable: frozen, antenna, rebuilt, levels, faults, record (it wrote 14 figures to ``runs/signoff.csv``).
 
 ========================  =================  ==============
@@ -66,7 +69,7 @@ wire length               415,650 um         390,234 um
 power at TT               36.91 mW           36.76 mW
 ========================  =================  ==============
 
-The size check passes (23,922 synthesized cells against 1.5 times the planned 24,000). The top's synthesized netlist, on partition views from its placement, gave 18,975 cells in ``signoff run signoff/mwl_top.toml --only size`` (1.5 times 16,000 is 24,000).
+The size check passes (23,922 synthesized cells against 1.5 times the planned 24,000). The top's synthesized netlist of the same run gives 18,975 cells in ``signoff run signoff/mwl_top.toml --only size`` (at most 1.5 times the planned 16,000, 24,000), as it did on partition views from the partition's placement.
 
 Own checks, in the same lane: scan shift (8 chains, 7,747 scan flops), reset-x on the RTL and the final netlist, SLVT share 6.46% (1,887 of 29,191 cells), channels, floorplan and RC correlation (worst M4 C +3.5%) pass, and each bad case fails them as it must. The stage-WNS check fails:
 
@@ -78,7 +81,7 @@ Own checks, in the same lane: scan shift (8 chains, 7,747 scan flops), reset-x o
   groute       26.0       30.0        16.6           +9.4
   FAIL stage_wns worst place +78.0 ps from signed-off 16.6 ps, limit 50 ps
 
-The worst path is the same at every stage, ``u_payload.front_first`` to ``u_payload.read_addr[6]``. Placement times it with the estimated 380 ps at both flops. The tree clocks the launch flop at 383.9 ps and the capture flop at 331.3 ps (16.8 ps of reconvergence credit), which takes 35.8 ps, and after routing the launch is at 415.3 ps and the capture at 353.6 ps (19.0 ps credit), 42.7 ps in all. The routed data path is 34 ps longer than placement's estimate (1,125.8 ps against 1,092.4 ps). Placement therefore reads 78 ps better than sign-off. Release 1.0's placement read +21.4 ps against +19.2 ps signed off. The target is missed and stands in the pending list. Closing it needs the capture flops' leaf to be brought to the tree's target or the estimate to allow for their early clock, and then a new layout from the clock tree.
+The worst path is the same at every stage, ``u_payload.front_first`` to ``u_payload.read_addr[6]``. Placement times it with the estimated 380 ps at both flops. The tree clocks the launch flop at 383.9 ps and the capture flop at 331.3 ps (16.8 ps of reconvergence credit), which takes 35.8 ps, and after routing the launch is at 415.3 ps and the capture at 353.6 ps (19.0 ps credit), 42.7 ps in all. The two flops sit behind different clock gates (``_38700_`` and ``_38699_``) whose branches part after ``delaybuf_32_clk``, 164 ps from the pin, so about 230 ps of each path is not common: of the 42.7 ps, about 20 ps is the nominal skew between the branches and about 23 ps the 5% derates on their uncommon parts, neither of which an ideal clock at placement carries. The routed data path is 34 ps longer than placement's estimate (1,125.8 ps against 1,092.4 ps). Placement therefore reads 78 ps better than sign-off. Release 1.0's placement read +21.4 ps against +19.2 ps signed off. The target is missed and stands in the pending list. Closing it needs the capture flops' leaf to be brought to the tree's target or the estimate to allow for their early clock, and then a new layout from the clock tree.
 
 Top
 ---
