@@ -86,4 +86,25 @@ The worst path is the same at every stage, ``u_payload.front_first`` to ``u_payl
 Top
 ---
 
-The top's layout runs beside the partition's lane at 12 threads: synthesis, floorplan (285 s), placement (545 s, WNS +34.6 ps, 31,100 cells), clock tree (534 s, WNS -26.8 ps on ``u_intake.read_ptr`` to the clock gate ``_28875_/ENA``, after two hold buffers on its first net).
+The top's layout runs in the same ``make signoff`` run beside the partition's lane, at 12 threads, on the partition's new views:
+
+==================  ========  ==============================================================================
+stage               time      result
+==================  ========  ==============================================================================
+synthesis           31 s      18,975 cells (sign-off's count)
+floorplan           285 s
+placement           545 s     WNS +34.6 ps, 31,100 cells
+clock tree          534 s     WNS -26.8 ps (``u_intake.read_ptr`` to the clock gate ``_28875_/ENA``), 34,345
+                              cells
+global route        2,219 s   WNS -12.2 ps (``cpl7_valid`` into ``u_gates.cpl_valid_q[7]``, whose clock
+                              arrives 88 ps before the registers' mean), overflow 0, 35,442 cells
+detailed route      2,408 s   0 violations
+first ECO round     2,999 s   extracted setup -42.2 ps, hold -15.1 ps before it; ``test_mode`` buffered, six
+                              leaves split, 106 delay buffers on 62 leaves, 29 slew buffers, 6 drivers sized
+                              up, 4 nets split, 198 hold buffers, no setup miss left on the estimates;
+                              39,031 nets routed again, clean in one attempt; extracted after it setup
+                              -8.9 ps, hold -4.1 ps
+second ECO round    running   started at 01:32 on 2026-12-28
+==================  ========  ==============================================================================
+
+The second ECO round, the threshold swap, finish, the top's hand-off set, its sign-off and own checks, and the release bars at both levels had not run when this record was written. ``make signoff`` in the same checkout and build folder goes on from the last finished stage.

@@ -36,7 +36,7 @@ Figures at SS rest on the SRAMs' typical-only Liberty, so they are estimates. Ea
 The new layout comes from one `make signoff` run at a77f7bb, whose flow inputs are those of this commit (the partition's layout stages first ran at 899dbaf, whose partition inputs are the same):
 
 - Partition: **SIGNOFF PASS** (28 passed, `signoff run signoff/mwl_partition.toml -j 3 --record`): setup +16.6 ps at SS, hold +9.2 ps at FF, no slew or capacitance pin over (worst 0.2896 ns), clock slew 44.9 ps at TT, port skew 58.3 ps (limit 62.5), IR 0.43% VDD and 0.38% VSS, 29,191 cells, DRC, LVS, equivalence, gate-level simulation, coverage and mutants. Its layout took 150 min. Its own checks pass except stage WNS, which is missed: placement reads +94.6 ps against +16.6 ps signed off (78.0 ps off, target 50), because the tree clocks the worst path's capture flop 43 ps before its launch flop and routing adds 34 ps. The miss stands in signoff/pending.
-- Top: its layout on the new partition views runs in the same `make signoff` run and had not finished when this was written (placement +34.6 ps, clock tree -26.8 ps at SS before the global route's repair); runs/port_defects_run.rst gives the stage it reached.
+- Top: its layout on the new partition views runs in the same `make signoff` run and was in its second ECO round when this was written (placement +34.6 ps, global route -12.2 ps, first ECO round routed clean, setup -8.9 ps and hold -4.1 ps on the flow's extraction after it, before the second round's repair; runs/port_defects_run.rst). Its threshold swap, finish, hand-off set, sign-off and own checks have not run.
 - No release has been cut from the mended design. The top's layout, its sign-off and own checks, and the release bars at both levels are still to run; `make signoff` at this commit goes on from the stages that its build folder holds.
 
 Weaknesses known and not yet fixed:
