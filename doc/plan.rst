@@ -170,7 +170,7 @@ clk enters on the north edge in the channel between partitions 1 and 2, at the m
 
 The top's own registers, the root gates' enable registers among them, hang on a tree of their own from the same pin, which the tree builder builds without an insertion-delay target. Built that way, its free-running registers land up to 200 ps ahead of the registers behind its clock gates. Every register is therefore brought to the arrival of the latest ones (the 99th percentile) with delay buffers of about 25 ps each, placed as high in the tree as the registers below allow: ahead of a buffer or clock gate whose whole subtree is early, and on a branch of its own, with a last buffer sized for its loads, for the registers of a net whose other loads lead to later ones. A delay ahead of a leaf that also feeds a clock gate would delay the gate's registers as well, which is how an earlier build left the west payload registers 129 ps behind the mean. A register more than 40 um from its leaf buffer gets a buffer of its own beside it, and the root gates are four-times gates, since the smallest gate left a 145 ps slew at the partition's clock pin. Port budgets count from the mean clock arrival at the top's registers. The partitions' registers on port paths sit at the trunk's latency to the partition clock pin, plus the root gate, plus the partition's insertion delay, read as the mean of the minimum and maximum clock tree paths in its timing model. The register tree is delayed at its root, or the partition trunk ahead of its centre buffer, one buffer at a time, until the later of the two is reached, so that both sets of registers fall within the sign-off clocks check's window (on ASAP7, 5% of the period or 30 ps). Before the tree is built, the flow times with an estimated latency (820 ps at the top's registers, with the partitions' clock pins 290 ps ahead of them at about 530 ps) so that placement slack predicts routed slack.
 
-Inside a partition a tree runs from its clock pin, with clock gates inferred for enabled register groups (ICGx1 with SE on the test enable). The tree builder balances the gated branches against the free ones with delay buffers at the root of the free branch, which puts the registers about 380 ps after the pin at SS and the clock gates about 90 ps ahead of them. The flow's estimate before the tree uses these figures.
+Inside a partition a tree runs from its clock pin, with clock gates inferred for enabled register groups (ICGx1 with SE on the test enable). The tree builder balances the gated branches against the free ones with delay buffers at the root of the free branch, which puts the registers about 380 ps after the pin at SS and the clock gates about 90 ps ahead of them. The flow's estimate before the tree uses these figures. An ideal clock carries neither the derates nor the skew between branches, so the partition's placement also gives the clock 20 ps of source latency late and 20 ps early, which puts launch 20 ps later and capture 20 ps earlier. Registers behind gates whose branches part near the pin share little of their clock paths (about 230 ps of each is uncommon), and in the partition of the make signoff run at commit a77f7bb such a path lost 42.7 ps to the tree that placement had not seen.
 
 The SRAM Liberty asks 50 ps of hold on every input at every corner, which a register beside the pin misses at FF. The SRAM clock pins are therefore taken off the net before the tree is built, and each SRAM then gets a clock buffer of its own beside its pin, fed from the buffer of the free-running tree within reach whose output lands nearest 110 ps ahead of the registers' mean at SS (about 65 ps at FF). A gated branch never feeds an SRAM. Hanging the pins on a net of the tree instead left them behind their registers, because of the wire from the tree's net to the pin, and took 8,590 hold buffers. The scan chains are stitched again after the tree, a leaf net at a time, so that hold repair sees only the hops between leaves.
 

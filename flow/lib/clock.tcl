@@ -21,24 +21,13 @@ proc apply_clock_estimate {} {
       lappend gate_clocks [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
     }
   }
-
-  # An ideal latency carries neither derate nor skew. A block that sets clock(latency_spread) has
-  # each pin's latency read that much later and earlier, so a setup path is launched late and
-  # captured early, as between branches of the built tree that part near its root.
-  set spread [expr {[info exists clock(latency_spread)] ? $clock(latency_spread) : 0}]
-
   # A latency set on a gate's clock pin would pass on to its registers, so
   # the registers get the full estimate on their own pins.
   if {[llength $gate_clocks]} {
-    estimate_latency [expr {$clock(latency) - $clock(gate_lead)}] $spread $gate_clocks
+    set_clock_latency [expr {$clock(latency) - $clock(gate_lead)}] $gate_clocks
   }
-  estimate_latency $clock(latency) $spread [all_registers -clock_pins]
+  set_clock_latency $clock(latency) [all_registers -clock_pins]
   if {[llength $macro_clocks]} {
-    estimate_latency [expr {$clock(latency) - $clock(sram_lead)}] $spread $macro_clocks
+    set_clock_latency [expr {$clock(latency) - $clock(sram_lead)}] $macro_clocks
   }
-}
-
-proc estimate_latency {latency spread pins} {
-  set_clock_latency -max [expr {$latency + $spread}] $pins
-  set_clock_latency -min [expr {$latency - $spread}] $pins
 }

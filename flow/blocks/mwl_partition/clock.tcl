@@ -7,12 +7,6 @@ set clock(latency) 380
 set clock(sram_lead) 110
 set clock(gate_lead) 90
 
-# Registers behind clock gates whose branches part near the pin share little of the tree: about 230 ps
-# of each clock path is uncommon, which the 5% derates make about 12 ps later at launch and earlier
-# at capture, and the tree's skew between such branches is about 20 ps. Placement reads each
-# register's latency 20 ps late and early for it.
-set clock(latency_spread) 20
-
 # tree
 set clock(macro_pin) clk
 set clock(sram_buffer_delay) 15

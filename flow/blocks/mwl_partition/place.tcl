@@ -1,3 +1,12 @@
+# clock spread
+# An ideal clock carries neither the derates nor the skew between branches. Registers behind clock
+# gates whose branches part near the pin share little of the tree: about 230 ps of each clock path is
+# uncommon, which the 5% derates make about 12 ps later at launch and earlier at capture, and the skew
+# between such branches is about 20 ps. Placement therefore gives the clock 20 ps of source latency
+# late and 20 ps early, which an ideal clock gets no reconvergence credit for.
+set_clock_latency -source -late 20 [all_clocks]
+set_clock_latency -source -early -20 [all_clocks]
+
 # outer band
 # The wave registers and the completion input registers, with their port buffers and inverters, are
 # fenced into rows along the outer edge, under their pins. Left to the placer they sat beside their
