@@ -6,8 +6,9 @@
 #
 # The top's layout needs only the partition's views, so the partition's sign-off and own checks run
 # beside it on the cores that the layout leaves (the layout stages use 12 threads, flow/blocks/*/setup.tcl).
-# The top's sign-off waits for the partition's, whose run its levels check reads, and the top's own
-# checks run beside it.
+# The top's sign-off waits for the partition's, whose run its levels check reads. The top's own
+# checks run beside it, except flat timing and the power ratio, which read its netlist and parasitics
+# and follow it.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 STEP_DIR=build/signoff_steps
@@ -46,20 +47,16 @@ partition_pid=$!
 step layout-top make finish handoff build/mwl_top/mwl_top.sources.toml BLOCK=mwl_top
 echo "layouts done at $((SECONDS - start)) s"
 
-# top checks in a lane of their own, beside the top's sign-off
+# top checks that read only the build, in a lane of their own beside the top's sign-off
 top_lane() {
   step scan-mwl_top make check-scan BLOCK=mwl_top SIM_THREADS=2
   step reset-x-mwl_top make check-reset-x BLOCK=mwl_top
   step slvt-mwl_top make check-slvt BLOCK=mwl_top
   step channels-mwl_top make check-channels BLOCK=mwl_top
   step floorplan-top make check-floorplan-top DB=build/mwl_top/final.odb
-  step flat-timing make check-flat-timing
-  step power-ratio make check-power-ratio
   step handoff-readback make check-handoff
   step cdc-snapshot make check-cdc-snapshot
   step floorplan-top-check-fails make check-floorplan-top-bad DB=build/mwl_top/final.odb
-  step flat-timing-check-fails make check-flat-timing-bad
-  step power-ratio-check-fails make check-power-ratio-bad
   step handoff-check-fails make check-handoff-bad
   step cdc-snapshot-check-fails make check-cdc-snapshot-bad
 }
@@ -75,6 +72,12 @@ step signoff-top signoff run signoff/mwl_top.toml -j $top_cores --record
 top_stages="STAGE_REPORTS=build/mwl_top STAGE_SIGNOFF=build/signoff/mwl_top/report.json"
 step stage-wns-top make check-stage-wns $top_stages STAGE_LAYOUT=build/mwl_top/final.odb
 step stage-wns-top-check-fails make check-stage-wns-bad $top_stages STAGE_OUT=build/checks/stage_wns_top
+
+# flat timing and the power ratio read the netlist and parasitics that the top's sign-off writes
+step flat-timing make check-flat-timing
+step power-ratio make check-power-ratio
+step flat-timing-check-fails make check-flat-timing-bad
+step power-ratio-check-fails make check-power-ratio-bad
 
 wait $partition_pid
 wait $top_pid
