@@ -70,8 +70,9 @@ set_false_path -hold -from [get_ports rst_n]
 # u_regs.held samples it on hclk: that path is timed as an AHB input, with setup and hold. It asserts
 # asynchronously at the fabric reset synchronizer's two flops, whose reset pins (RESETN, which only the
 # two reset synchronizers' flops have) are the only other ends of its paths: those alone are bounded by
-# one hclk period as in func mode and have no removal check.
+# one hclk period of this mode and have no removal check. The bound counts the input delay, so func
+# mode's 2500 ps would leave nothing after this mode's 2500 ps budget.
 set_input_delay {*}$fabric -max 2500 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
-set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins */RESETN]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins */RESETN]
 set_false_path -hold -from [get_ports hresetn] -to [get_pins */RESETN]

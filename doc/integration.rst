@@ -163,7 +163,7 @@ top ports                                  clock   func, max           func, min
 ``hresetn``                                hclk    1250 ps             0                 2500 ps
 =========================================  ======  ==================  ================  =========
 
-Inputs are driven by a BUFx2_ASAP7_75t_L and outputs see 5 fF, except the wave outputs, which see 10 fF. In both modes the paths between clk and hclk are bounded by 1250 ps without clock latency and have no hold check, since every crossing is a synchronizer or a handshake. ``rst_n`` is bounded by 1250 ps in the same way. ``hresetn`` is timed as a synchronous hclk input, with setup and hold, except on its paths to the reset pins of its synchronizer, which are bounded by 2500 ps without clock latency and have no removal check. The five low bits of ``wave{k}_local_base`` are constant 0. In func mode ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0, so every ``scan_out`` is 0. In shift mode ``scan_en`` and ``test_mode`` are 1.
+Inputs are driven by a BUFx2_ASAP7_75t_L and outputs see 5 fF, except the wave outputs, which see 10 fF. In both modes the paths between clk and hclk are bounded by 1250 ps without clock latency and have no hold check, since every crossing is a synchronizer or a handshake. ``rst_n`` is bounded by 1250 ps in the same way. ``hresetn`` is timed as a synchronous hclk input, with setup and hold, except on its paths to the reset pins of its synchronizer, which are bounded by one hclk period without clock latency (2500 ps in func mode, 10,000 ps in shift mode, counting the input delay) and have no removal check. The five low bits of ``wave{k}_local_base`` are constant 0. In func mode ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0, so every ``scan_out`` is 0. In shift mode ``scan_en`` and ``test_mode`` are 1.
 
 ================================================  ======  =========  =========
 partition ports                                   clock   func, max  shift

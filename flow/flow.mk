@@ -121,7 +121,7 @@ eco: $(BLOCK_DIR)/eco.odb
 
 # setup paths that the last round's new wires left, closed by threshold-voltage swaps on the routed
 # database, which keep every wire (flow/lib/vt_swap.tcl); a block finishes from it with FINISH_STAGE = swap
-SWAP_INPUTS = flow/lib/vt_swap.tcl flow/lib/extract.tcl flow/lib/parasitics.tcl flow/lib/clock.tcl $(COMMON_TCL) $(call block_files,clock) $(SDC_FILES) $(TECH_FILE)
+SWAP_INPUTS = flow/lib/vt_swap.tcl flow/lib/slew_drivers.tcl flow/lib/extract.tcl flow/lib/parasitics.tcl flow/lib/clock.tcl $(COMMON_TCL) $(call block_files,clock) $(SDC_FILES) $(TECH_FILE)
 $(eval $(call content_stamp,$(STAMPS)/swap.sha,$(BLOCK_DIR)/eco.odb $(SWAP_INPUTS)))
 $(BLOCK_DIR)/swap.odb: $(STAMPS)/swap.sha
 	$(call run_stage,swap_extract,EXTRACT_DB=$(BLOCK_DIR)/eco.odb EXTRACT_SPEF=$(BLOCK_DIR)/eco.spef $(OPENROAD) flow/lib/extract.tcl)

@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
+source flow/lib/slew_drivers.tcl
 
 # Setup paths that the last ECO round's new wires left, closed by threshold-voltage swaps alone.
 # Each round routes its nets again, so its own repair meets timing only on the wires it estimated:
@@ -85,6 +86,30 @@ proc path_candidates {path} {
   return $found
 }
 
+# slew_over_nets reads load pins, so a net whose only load is an output port is read at its driver
+proc port_drivers_over {target} {
+  set over {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    if {$slew > $target} {
+      lappend over [list [[$iterm getInst] getName] [$iterm getName] $slew]
+    }
+  }
+  return $over
+}
+
+proc slew_over {target} {
+  return [concat [slew_over_nets $target] [port_drivers_over $target]]
+}
+
 set hold_before [worst min ff]
 puts [format "swap: setup %s ps at SS, hold %s ps at FF before" [worst max ss] $hold_before]
 set swapped 0
@@ -127,4 +152,39 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 }
 puts [format "swap: %d cells swapped, %d taken back for hold; setup %s ps at SS, hold %s ps at FF after" \
   $swapped $reverted [worst max ss] [worst min ff]]
+
+# drivers of pins over the slew limit
+# The last round's new wires can leave a pin over the limit that its repair did not see: on the top of
+# 0c36d0b sign-off read _25996_/A at 330.5 ps and the port buffer of scan_out[12] at 324.0 ps against
+# 320 ps, and this stage's extraction read the same. The driver of each net with a pin over the limit
+# less the flow's slew margin goes to SLVT, flip-flops too, since a swap keeps every pin. A swap that
+# takes hold at FF below the margin, where it was above, is taken back.
+set hold_before [worst min ff]
+set slew_swapped 0
+
+foreach entry [slew_over [slew_target $margin(slew)]] {
+  lassign $entry name pin slew
+  set inst [[ord::get_db_block] findInst $name]
+  set master [$inst getMaster]
+  set slvt [slvt_master $master]
+  if {$slvt eq ""} {
+    puts [format "swap: %s at %.1f ps, driver %s has no SLVT twin" $pin $slew $name]
+    continue
+  }
+  $inst swapMaster $slvt
+  set hold [worst min ff]
+  if {$hold < $margin(hold) && $hold < $hold_before} {
+    $inst swapMaster $master
+    puts [format "swap: %s at %.1f ps, driver %s kept for hold (%.1f ps)" $pin $slew $name $hold]
+    continue
+  }
+  puts [format "swap: %s to SLVT for %s at %.1f ps" $name $pin $slew]
+  incr slew_swapped
+}
+foreach entry [slew_over [slew_target 0]] {
+  lassign $entry name pin slew
+  puts [format "swap: left over %s at %.1f ps, driver %s" $pin $slew $name]
+}
+puts [format "swap: %d drivers to SLVT for slew; setup %s ps at SS, hold %s ps at FF after" \
+  $slew_swapped [worst max ss] [worst min ff]]
 write_db $swap_out
