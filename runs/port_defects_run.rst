@@ -81,7 +81,22 @@ Own checks, in the same lane: scan shift (8 chains, 7,747 scan flops), reset-x o
   groute       26.0       30.0        16.6           +9.4
   FAIL stage_wns worst place +78.0 ps from signed-off 16.6 ps, limit 50 ps
 
-The worst path is the same at every stage, ``u_payload.front_first`` to ``u_payload.read_addr[6]``. Placement times it with the estimated 380 ps at both flops. The tree clocks the launch flop at 383.9 ps and the capture flop at 331.3 ps (16.8 ps of reconvergence credit), which takes 35.8 ps, and after routing the launch is at 415.3 ps and the capture at 353.6 ps (19.0 ps credit), 42.7 ps in all. The two flops sit behind different clock gates (``_38700_`` and ``_38699_``) whose branches part after ``delaybuf_32_clk``, 164 ps from the pin, so about 230 ps of each path is not common: of the 42.7 ps, about 20 ps is the nominal skew between the branches and about 23 ps the 5% derates on their uncommon parts, neither of which an ideal clock at placement carries. The routed data path is 34 ps longer than placement's estimate (1,125.8 ps against 1,092.4 ps). Placement therefore reads 78 ps better than sign-off. Release 1.0's placement read +21.4 ps against +19.2 ps signed off. The target is missed and stands in the pending list. Closing it needs the capture flops' leaf to be brought to the tree's target or the estimate to allow for their early clock, and then a new layout from the clock tree.
+The worst path is the same at every stage, ``u_payload.front_first`` to ``u_payload.read_addr[6]``. Placement times it with the estimated 380 ps at both flops. The tree clocks the launch flop at 383.9 ps and the capture flop at 331.3 ps (16.8 ps of reconvergence credit), which takes 35.8 ps, and after routing the launch is at 415.3 ps and the capture at 353.6 ps (19.0 ps credit), 42.7 ps in all. The two flops sit behind different clock gates (``_38700_`` and ``_38699_``) whose branches part after ``delaybuf_32_clk``, 164 ps from the pin, so about 230 ps of each path is not common: of the 42.7 ps, about 20 ps is the nominal skew between the branches and about 23 ps the 5% derates on their uncommon parts, neither of which an ideal clock at placement carries. The routed data path is 34 ps longer than placement's estimate (1,125.8 ps against 1,092.4 ps). Placement therefore reads 78 ps better than sign-off. Release 1.0's placement read +21.4 ps against +19.2 ps signed off. The target was missed in this run and stood in the pending list until the mend below.
+
+Stage WNS mend
+--------------
+
+An ideal clock at placement takes none of the derates and none of the skew between branches, so the partition's placement now gives the clock 20 ps of source latency late and 20 ps early (``flow/blocks/mwl_partition/place.tcl``, ``892cde8``), which launches every path 20 ps later and captures it 20 ps earlier, with no reconvergence credit. The 20 ps stands for about 12 ps of derate on 230 ps of uncommon tree and about 10 ps of skew on each side. Placement reads the worst path with the launch at 400 ps and the capture at 360 ps:
+
+::
+
+  stage      wns_ps  margin_ps  signoff_ps  difference_ps
+  place        54.6       30.0        16.6          +38.0
+  cts          52.2       35.0        16.6          +35.6
+  groute       26.0       30.0        16.6           +9.4
+  PASS stage_wns worst place +38.0 ps from signed-off 16.6 ps, limit 50 ps
+
+The worst path stays above placement's 30 ps margin, so global placement and repair do the same work, and ``placed.odb`` and ``placed.def`` are byte for byte those of the run at ``a77f7bb``. The inputs of the tree and of every later stage are therefore unchanged, and ``make`` keeps them. A first form of the mend (``9642f6b``) gave each clock pin a late and an early latency in the shared estimate (``flow/lib/clock.tcl``). It read the same +54.6 ps and mirrored one cell, but that file is an input of the tree, global route and the ECO rounds at both levels, so both layouts would have run again (about 2.5 h for the partition and 3.3 h for the top). ``892cde8`` moved the spread into the partition's placement hook, which only placement reads.
 
 Top
 ---
@@ -104,7 +119,45 @@ first ECO round     2,999 s   extracted setup -42.2 ps, hold -15.1 ps before it;
                               up, 4 nets split, 198 hold buffers, no setup miss left on the estimates;
                               39,031 nets routed again, clean in one attempt; extracted after it setup
                               -8.9 ps, hold -4.1 ps
-second ECO round    running   started at 01:32 on 2026-12-28
+second ECO round    3,368 s   9 leaves delayed by 9 buffers, 5 slew buffers in 10 nets, 2 drivers sized up, 4
+                              nets split, one pin swap for setup, 41 hold buffers; 39,090 nets routed again,
+                              clean in one attempt
+threshold swap      165 s     setup -13.5 ps at SS and hold +8.6 ps at FF on its extraction before it; 11
+                              cells to SLVT on the paths to ``cpl_error_q[3]`` and
+                              ``u_steer.launch_done_q[3]``; setup +21.6 ps after it
+finish              173 s     WNS +21.6 ps, 35,845 cells
 ==================  ========  ==============================================================================
 
-The second ECO round, the threshold swap, finish, the top's hand-off set, its sign-off and own checks, and the release bars at both levels had not run when this record was written. ``make signoff`` in the same checkout and build folder goes on from the last finished stage.
+The second ECO round was lost at the end of the session in which the run began, and ran again from its start at 02:33 on 2026-12-28, in ``make signoff`` at ``57479d3`` in the same checkout and build folder (no input of the top's stages differs from ``a77f7bb``). That run was stopped once the top's layout and hand-off set were written, before either level's sign-off, and ``make signoff`` started again at ``0c36d0b`` (below).
+
+Run at 0c36d0b
+--------------
+
+``make signoff`` in the same checkout and build folder at ``0c36d0b`` (the stage-WNS mend, and the pending list empty), from 03:47:12 on 2026-12-28, with ``SIGNOFF_SIDE_CORES=6 SIGNOFF_CORES=12``. Only the partition's placement ran again (145 s, ``placed.odb`` byte for byte as before), since its hook is an input of that stage alone; every other stage of both levels kept its database, and the hand-off sets were written again. The run took 5,172 s.
+
+Partition: **SIGNOFF PASS mwl_partition: 28 passed** (``signoff run signoff/mwl_partition.toml -j 6 --record``, 1,345 s), with the figures of the run at ``a77f7bb`` (setup +16.6 ps at SS, hold +9.2 ps at FF, 29,191 cells, 36.76 mW). Every own check of the partition passes, stage WNS among them (+38.0 ps, above), and each bad case fails.
+
+.. image:: port_defects_top.png
+   :width: 70%
+
+Top: **SIGNOFF FAIL mwl_top: 28 passed; failed: slack, electrical** (``signoff run signoff/mwl_top.toml -j 12 --record``, 3,408 s):
+
+::
+
+  fail slew/func/SS: 2 pins over; worst _25996_/A 0.3305 ns (at most 0.32), scan_out_12__port_buffer14310/Y 0.324 ns (at most 0.32)
+  fail recovery/shift/SS: -0.16284 ns (at least 0), hresetn to fabric_rst_n$_DFF_PN0_/RESETN; 2 of 4 endpoints miss, by 0.3256 ns in all
+  fail recovery/shift/TT: -0.11872 ns (at least 0), hresetn to fabric_rst_n$_DFF_PN0_/RESETN; 2 of 4 endpoints miss, by 0.2373 ns in all
+  fail recovery/shift/FF: -0.093907 ns (at least 0), hresetn to fabric_rst_n$_DFF_PN0_/RESETN; 2 of 4 endpoints miss, by 0.1877 ns in all
+
+Otherwise: func setup +21.6 ps at SS, hold +8.6 ps at FF (+17.1 ps at SS) in both modes, clock slew 49.9 ps at TT, port skew 54.8 ps, IR 0.83% VDD and 0.94% VSS, 35,845 cells, 301.9 mW; DRC, LVS, equivalence, gate-level simulation, levels and mutants pass.
+
+- Recovery in shift mode. The SDCs bound ``hresetn``'s paths to the reset synchronizers' ``RESETN`` pins by ``set_max_delay 2500 -ignore_clock_latency``, which counts the input delay. In func mode that delay is 1250 ps, but in shift mode it is 2500 ps, so the shift bound left nothing for the 60 ps of wire and buffers and the 21 ps recovery time. The bound of shift mode is now one hclk period of that mode, 10,000 ps (``b02f99e``). No stage of the flow reads the shift SDC except placement's check of its names, but both SDCs are inputs of every stage of the top, so its layout runs again from placement.
+- Slew. ``_25996_/A`` is on the net from ``pw_data_east[130]``'s QN (an SDFHx1) with 21.3 fF of wire, and ``scan_out[12]``'s port buffer (BUFx3) drives 68.1 fF of wire to the west edge, 276 um away. The flow's own extraction of the final database reads both the same. The second ECO round had repaired slew to 288 ps on the first round's extraction and then routed 39,090 nets again, and the threshold swap, the last stage on the routed database, did not look at slew. The swap now also sends to SLVT the driver of each net with a pin over the limit less the flow's margin (288 ps), flip-flops and port drivers included, since a swap keeps every pin and wire, and takes a swap back if it brings hold at FF below the margin. Run on this run's second-round database and extraction (outside ``make``), it swapped 7 drivers (one more, a partition output, has no SLVT twin), left no pin over 320 ps (``_25996_/A`` 289.5 ps, the port buffer 273.8 ps), and kept setup +21.6 ps at SS and hold +8.6 ps at FF.
+- Flat timing and the power ratio failed in the top's lane of ``make signoff`` on ``no file build/signoff/mwl_top/layout/final.v``: they read the netlist and parasitics that the top's sign-off writes, and ran before it had started. ``31a60f3`` moves them, with their bad cases, after the top's sign-off. Their bad cases passed in this run only because the top's sign-off had written its files by then.
+
+The top's stage-WNS check on this run passes: placement +34.6, clock tree -26.8 and global route -12.2 ps against +21.6 ps signed off, worst 48.4 ps off (clock tree). The top's own checks that read only the build pass: scan shift (72 chains, 69,166 scan flops), reset-x, SLVT 3.43%, channels, floorplan, hand-off read-back and the crossing simulation, and each bad case fails.
+
+Top layout at b02f99e
+---------------------
+
+``make finish handoff build/mwl_top/mwl_top.sources.toml BLOCK=mwl_top`` in the same checkout and build folder at ``b02f99e``, from 05:14:04 on 2026-12-28. Beside it, ``signoff run signoff/mwl_partition.toml --release -j 3`` on the partition of the same build.

@@ -12,10 +12,10 @@ Figures at SS rest on the SRAMs' typical-only Liberty, so they are estimates. Ea
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition setup | 1.25 ns at SS, 5% OCV | WNS +16.6 ps after both ECO rounds, sign-off's figure; SIGNOFF PASS (release 1.0: +19.2 ps) | `make signoff` at a77f7bb, runs/port_defects_run.rst (`signoff run signoff/mwl_partition.toml -j 3 --record`); release 1.0: `make signoff` at 5b0fd00, runs/release_run.rst |
-| top setup | 1.25 ns at SS, 5% OCV | WNS +28.2 ps after both ECO rounds and the threshold swap, sign-off's figure; SIGNOFF PASS | release 1.0: `make signoff` at 5b0fd00 (`signoff run signoff/mwl_top.toml -j 11 --record`), runs/release_run.rst |
-| hold in every mode at SS and FF | met after routing | partition +9.2 ps at FF, +25.9 ps at SS; top (release 1.0) +1.1 ps at FF in both modes, +18.7 ps at SS | partition: `make signoff` at a77f7bb, runs/port_defects_run.rst; top: release 1.0, runs/release_run.rst |
-| partition size | about 24,000 cells, TASKS 32 to 64 | 23,922 cells synthesized at TASKS = 32, 24,518 placed, 29,191 final | `make signoff` at a77f7bb, runs/port_defects_run.rst |
+| partition setup | 1.25 ns at SS, 5% OCV | WNS +16.6 ps after both ECO rounds, sign-off's figure; SIGNOFF PASS (release 1.0: +19.2 ps) | `make signoff` at 0c36d0b, runs/port_defects_run.rst (`signoff run signoff/mwl_partition.toml -j 6 --record`); release 1.0: `make signoff` at 5b0fd00, runs/release_run.rst |
+| top setup | 1.25 ns at SS, 5% OCV | release 1.0: WNS +28.2 ps after both ECO rounds and the threshold swap, sign-off's figure; SIGNOFF PASS. Mended design: +21.6 ps in func mode, but sign-off FAIL on recovery in shift mode (-162.8 ps at SS, an SDC bound since mended) and two slew pins; laid out again at b02f99e | release 1.0: `make signoff` at 5b0fd00 (`signoff run signoff/mwl_top.toml -j 11 --record`), runs/release_run.rst; mended design: `make signoff` at 0c36d0b, runs/port_defects_run.rst |
+| hold in every mode at SS and FF | met after routing | partition +9.2 ps at FF, +25.9 ps at SS; top (release 1.0) +1.1 ps at FF in both modes, +18.7 ps at SS; top of the mended design +8.6 ps at FF, +17.1 ps at SS, not signed off | partition and mended top: `make signoff` at 0c36d0b, runs/port_defects_run.rst; top: release 1.0, runs/release_run.rst |
+| partition size | about 24,000 cells, TASKS 32 to 64 | 23,922 cells synthesized at TASKS = 32, 24,518 placed, 29,191 final | `make signoff` at 0c36d0b, runs/port_defects_run.rst |
 | top size | about 16,000 cells | release 1.0 (5b0fd00): 19,075 synthesized, 31,145 placed, 35,669 final | release 1.0: `make signoff` at 5b0fd00, runs/signoff.csv and runs/release_run.rst; placed count from the build of 9c75ee2, whose global route release 1.0 repeats byte for byte (runs/mwl_top_trial.rst) |
 | whole block | about 208,000 placed cells | release 1.0 (5b0fd00), eight partitions and the top: 227,601 placed, 277,189 final. Most of the cells added after synthesis come from each partition's clock tree stage (the tree and 2,533 hold buffers) and from the top's placement repair (9,476 buffers on the long nets to the partitions' input pins) | the partition and top rows; the partition's 30,190 final cells in runs/index.rst; runs/mwl_partition_closure.rst |
 | partition outline | 53% starting utilization | 149.472 x 135.000 um die (20,178.72 um2), core 149.472 x 132.840 um, 52.9% at the floorplan; fixed at RTL freeze and locked | runs/rtl_freeze.rst |
@@ -23,28 +23,28 @@ Figures at SS rest on the SRAMs' typical-only Liberty, so they are estimates. Ea
 | first-wave latency | at most 10 cycles | 8 cycles (`bench_first_wave_cycles`) | `signoff run signoff/mwl_partition.toml --only lock,design,bench,mutants`, commit d1dca32 |
 | throughput | at least 7,990 waves per 1,000 cycles | 8,000 (`bench_waves_per_kcycle`) | `signoff run signoff/mwl_top.toml --only lock,design,bench,mutants`, commit d1dca32 |
 | mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 19 of 20; top 29 of 30 and 19 of 20; the survivors are listed with their reasons in doc/verification.rst | the same two runs, and every CI run |
-| SLVT share | at most 25% of cells | partition 6.46%; top 3.47% (release 1.0); final databases | `make check-slvt` in the partition lane of `make signoff` at a77f7bb, runs/port_defects_run.rst; top: release 1.0's `make signoff` run |
+| SLVT share | at most 25% of cells | partition 6.46%; top 3.47% (release 1.0), 3.43% (mended design, not signed off); final databases | `make check-slvt` in `make signoff` at 0c36d0b, runs/port_defects_run.rst; top: release 1.0's `make signoff` run |
 | idle power | at most 15% of full load | 0.0557 (idle 4.317 mW, full load 77.546 mW) | `make check-power-ratio` in release 1.0's `make signoff` run |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.43% VDD, 0.38% VSS; top (release 1.0) 0.84% VDD, 0.95% VSS (with the partition's drop behind each bump) | partition: `make signoff` at a77f7bb, runs/port_defects_run.rst; top: release 1.0's sign-off run, runs/release_run.rst |
-| RC correlation | M2 to M6 within 10% of OpenRCX on the routed partition | met: worst M4 C +3.5%, every layer's resistance equal | `make check-rc` in `make signoff` at a77f7bb, runs/port_defects_run.rst, runs/rc_correlation.rst |
-| stage WNS | placement, clock tree and global route within 50 ps of signed-off WNS | **missed** by the partition: +94.6, +52.2 and +26.0 ps against +16.6 ps, placement 78.0 ps off (signoff/pending); top (release 1.0) +30.8, +3.2 and +31.1 ps against +28.2 ps, worst 25.0 ps off | partition: `make check-stage-wns` in `make signoff` at a77f7bb, runs/port_defects_run.rst; top: release 1.0, runs/release_run.rst |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.43% VDD, 0.38% VSS; top (release 1.0) 0.84% VDD, 0.95% VSS (with the partition's drop behind each bump) | partition: `make signoff` at 0c36d0b, runs/port_defects_run.rst; top: release 1.0's sign-off run, runs/release_run.rst |
+| RC correlation | M2 to M6 within 10% of OpenRCX on the routed partition | met: worst M4 C +3.5%, every layer's resistance equal | `make check-rc` in `make signoff` at 0c36d0b, runs/port_defects_run.rst, runs/rc_correlation.rst |
+| stage WNS | placement, clock tree and global route within 50 ps of signed-off WNS | partition +54.6, +52.2 and +26.0 ps against +16.6 ps, worst 38.0 ps off (placement); top of the mended design +34.6, -26.8 and -12.2 ps against +21.6 ps, worst 48.4 ps off (clock tree); top of release 1.0 worst 25.0 ps off | `make check-stage-wns` in `make signoff` at 0c36d0b, runs/port_defects_run.rst; release 1.0: runs/release_run.rst |
 
 ## Status
 
 **The design as it stands is not signed off at both levels yet.** Release 1.0 (commit 5b0fd00) was signed off at both levels (SIGNOFF PASS in its `make signoff` run and with the release bars, runs/release_run.rst), but it has five faults that are mended since: a stray wave credit in the cycle before a wave was taken, so a partition could hold more waves than WAVE_CREDITS; TASKS_IN and TASKS_OUT returned the count from before a fabric reset; the counter snapshot could reload under a core reset while hclk was loading it; `hresetn` was not timed as the synchronous hclk input that the address-phase capture samples; and the technology set-up gave TT and FF each other's temperature. runs/port_defects_run.rst records the mends, the tests that fail on release 1.0's RTL and pass on the mended one, and the new layout.
 
-The new layout comes from one `make signoff` run at a77f7bb, whose flow inputs are those of this commit (the partition's layout stages first ran at 899dbaf, whose partition inputs are the same):
+The partition's new layout comes from `make signoff` at a77f7bb, and `make signoff` at 0c36d0b ran sign-off at both levels on it after the stage-WNS mend, which changed only the partition's placement estimate and left its databases byte for byte as they were:
 
-- Partition: **SIGNOFF PASS** (28 passed, `signoff run signoff/mwl_partition.toml -j 3 --record`): setup +16.6 ps at SS, hold +9.2 ps at FF, no slew or capacitance pin over (worst 0.2896 ns), clock slew 44.9 ps at TT, port skew 58.3 ps (limit 62.5), IR 0.43% VDD and 0.38% VSS, 29,191 cells, DRC, LVS, equivalence, gate-level simulation, coverage and mutants. Its layout took 150 min. Its own checks pass except stage WNS, which is missed: placement reads +94.6 ps against +16.6 ps signed off (78.0 ps off, target 50), because the tree clocks the worst path's capture flop 43 ps before its launch flop and routing adds 34 ps. The miss stands in signoff/pending.
-- Top: its layout on the new partition views runs in the same `make signoff` run and was in its second ECO round when this was written (placement +34.6 ps, global route -12.2 ps, first ECO round routed clean, setup -8.9 ps and hold -4.1 ps on the flow's extraction after it, before the second round's repair; runs/port_defects_run.rst). Its threshold swap, finish, hand-off set, sign-off and own checks have not run.
-- No release has been cut from the mended design. The top's layout, its sign-off and own checks, and the release bars at both levels are still to run; `make signoff` at this commit goes on from the stages that its build folder holds.
+- Partition: **SIGNOFF PASS** (28 passed, `signoff run signoff/mwl_partition.toml -j 6 --record` at 0c36d0b): setup +16.6 ps at SS, hold +9.2 ps at FF, no slew or capacitance pin over, clock slew 44.9 ps at TT, port skew 58.3 ps (limit 62.5), IR 0.43% VDD and 0.38% VSS, 29,191 cells, DRC, LVS, equivalence, gate-level simulation, coverage and mutants. Every own check passes, stage WNS among them: placement now reads the clock 20 ps late at launch and early at capture, so it reads +54.6 ps against +16.6 ps signed off (38.0 ps off, target 50).
+- Top: **SIGNOFF FAIL** at 0c36d0b (28 passed; failed: slack, electrical). Recovery in shift mode failed on `hresetn` into the fabric reset synchronizer (-162.8 ps at SS), because the shift SDC bounded that path by 2500 ps counting its own 2500 ps input delay; the bound is now one shift-mode hclk period. Two pins read over the 320 ps slew limit (330.5 and 324.0 ps) after the second ECO round's routes; the threshold swap now sends their drivers to SLVT. Func setup was +21.6 ps at SS and hold +8.6 ps at FF. Its own checks that read only the build pass, and its stage WNS is 48.4 ps off at the clock tree (target 50). Flat timing and the power ratio did not run, because `make signoff` ran them before the top's sign-off had written their inputs (mended in scripts/signoff.sh).
+- The top is being laid out again at b02f99e from placement (runs/port_defects_run.rst). Its sign-off, flat timing, the power ratio and the release bars at both levels are still to run, with `make signoff` and then `make release-bars` at this commit, which go on from the stages that the build folder holds. No release has been cut from the mended design.
 
 Weaknesses known and not yet fixed:
-- Stage WNS of the partition, as above: the placement estimate sees neither the early clock of the `u_payload.read_addr` flops nor the routed detour on their inputs.
-- Machine time: release 1.0's rebuild with both sign-off runs took about 9 h 15 min of wall time (about 7 h from the stage times measured alone), over the six-hour aim. In the run of a77f7bb the partition's layout took 150 min (detailed route 30 min, ECO rounds 40 and 51 min), against about 3 h 45 min in release 1.0's.
+- The top's stage WNS at the clock tree is 48.4 ps off its signed-off figure, against a target of 50 ps. The partition's placement estimate adds a fixed 20 ps each way for the tree, however much of it two registers share.
+- Machine time: release 1.0's rebuild with both sign-off runs took about 9 h 15 min of wall time (about 7 h from the stage times measured alone), over the six-hour aim. In the run of a77f7bb the partition's layout took 150 min (detailed route 30 min, ECO rounds 40 and 51 min), against about 3 h 45 min in release 1.0's. The top's two ECO rounds each route all of its nets again (50 and 56 min at a77f7bb), and its sign-off took 57 min at 0c36d0b.
 - The partition's port skew is 58.3 ps against a limit of 62.5 ps (`reset_n` register 58 ps ahead of the mean at SS), and the top's hold at FF was +1.1 ps in release 1.0; a margin of a few picoseconds for a variation that the views do not carry is not there.
 - In release 1.0 the partition's port buffers stood a median 111 um from their pins (`pw_data[253]` about 143 um, so its input limit is 145 ps), and the top's reset net ran through a chain of 15 repeaters to the partitions' `rst_n` pins. Moving the buffers to the pins cost 47 ps at global route in a trial (runs/partition_port_buffers.rst).
-- The swap stage checks hold in func mode only (shift-mode hold passed at sign-off). The first ECO round repairs its new nets on wire-load models (EST-0027).
+- The swap stage checks hold in func mode only (shift-mode hold passed at sign-off). Its slew pass only changes threshold voltage: a pin that an SLVT driver does not bring under the limit, or whose driver is a partition, is printed and left to sign-off. The ECO rounds repair their new nets on wire-load models (EST-0027).
 
 **RTL:** the RTL of both levels was frozen at commit cb3d7bb (runs/rtl_freeze.rst); its only changes since are the mends of 899dbaf (the wave credit count) and 1d85bd1 (the counter snapshot and its copies). A paced task needs 16G waves for eight waves per cycle, one record cycle more than the 8(2G - 1) of the first plan (see the review table, R4).
 
