@@ -16,6 +16,7 @@ Tcl scripts for OpenROAD and Yosys that take one block from RTL to GDS and hand-
 | `groute` | `lib/groute.tcl` | `cts.odb` | `groute.odb` | global route, repair on routed estimates (slew with a margin, setup, hold at SS and FF), up to two more slew repairs on the final routes while any pin reads over its limit, fill |
 | `route` | `lib/route.tcl` | `groute.odb` | `routed.odb` | detailed route, antenna check |
 | `eco` | `lib/extract.tcl`, `lib/eco.tcl` | `routed.odb` | `eco1.odb`, `eco.odb` | two ECO rounds, each a stage of its own on the extraction of the database before it (see below) |
+| `swap` | `lib/extract.tcl`, `lib/vt_swap.tcl` | `eco.odb` | `swap.odb` | on the routed database and its extraction, cells of setup paths under 20 ps and drivers of pins over the slew limit less its margin swapped to SLVT, every wire kept, a swap taken back where it costs hold at FF; the top finishes from it |
 | `finish` | `lib/finish.tcl`, `lib/stream.py` | `eco.odb` (or `FINISH_STAGE`) | `final.odb`, `.v`, `.def`, `.gds`, `.spef`, `.png` | SPEF-safe names, netlist, DEF, GDS of every wire segment, picture, extraction and a report at SS |
 | `views` | `lib/views.tcl` | `final.odb` (or `VIEW_STAGE`) | `views/NAME.lef`, `views/NAME_{ss,tt,ff}.lib` | abstract LEF and one timing view per corner, each in a session of its own; each input of a view gets a `max_transition` (the library's limit less the block's own wire from the pin, measured at that corner) and each output a `max_capacitance` at its tables' largest load |
 | `handoff` | | the final set and the views | `handoff/` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
