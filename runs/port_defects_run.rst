@@ -161,3 +161,5 @@ Top layout at b02f99e
 ---------------------
 
 ``make finish handoff build/mwl_top/mwl_top.sources.toml BLOCK=mwl_top`` in the same checkout and build folder at ``b02f99e``, from 05:14:04 on 2026-12-28. Beside it, ``signoff run signoff/mwl_partition.toml --release -j 3`` on the partition of the same build.
+
+Partition release bars: ``signoff run signoff/mwl_partition.toml --release -j 3 --out build/signoff/mwl_partition.release`` at ``b02f99e`` on the partition of the same build (whose databases the run at ``0c36d0b`` signed off), from 05:14 to 05:54: **SIGNOFF PASS mwl_partition: 29 passed**, the record's 16 figures within their bounds; not applicable: frozen, antenna, rebuilt, levels, faults.
