@@ -162,4 +162,19 @@ Top layout at b02f99e
 
 ``make finish handoff build/mwl_top/mwl_top.sources.toml BLOCK=mwl_top`` in the same checkout and build folder at ``b02f99e``, from 05:14:04 on 2026-12-28. Beside it, ``signoff run signoff/mwl_partition.toml --release -j 3`` on the partition of the same build.
 
+==================  ========  ==============================================================================
+stage               time      result
+==================  ========  ==============================================================================
+placement           736 s     WNS +34.6 ps, 31,100 cells
+clock tree          572 s
+global route        2,248 s   WNS -12.2 ps, 35,442 cells
+detailed route      2,397 s   0 violations (the global route's database differed in its bytes, so it ran)
+first ECO round     3,020 s   extracted setup -42.2 ps, hold -15.1 ps before it, the same six leaf splits;
+                              39,031 nets routed again, clean in one attempt; extracted after it setup
+                              -8.9 ps, hold -4.1 ps
+second ECO round    stopped   started at 07:52; stopped at 08:00 to end the session between stages
+==================  ========  ==============================================================================
+
+Every figure so far equals that of the a77f7bb run. The second round, the swap with its slew pass, finish, the hand-off set, both levels' sign-off in ``make signoff``, flat timing, the power ratio and the top's release bars have not run at ``b02f99e``. ``make signoff`` in this build folder goes on from the first round's database.
+
 Partition release bars: ``signoff run signoff/mwl_partition.toml --release -j 3 --out build/signoff/mwl_partition.release`` at ``b02f99e`` on the partition of the same build (whose databases the run at ``0c36d0b`` signed off), from 05:14 to 05:54: **SIGNOFF PASS mwl_partition: 29 passed**, the record's 16 figures within their bounds; not applicable: frozen, antenna, rebuilt, levels, faults.

@@ -37,7 +37,7 @@ The partition's new layout comes from `make signoff` at a77f7bb, and `make signo
 
 - Partition: **SIGNOFF PASS** (28 passed, `signoff run signoff/mwl_partition.toml -j 6 --record` at 0c36d0b): setup +16.6 ps at SS, hold +9.2 ps at FF, no slew or capacitance pin over, clock slew 44.9 ps at TT, port skew 58.3 ps (limit 62.5), IR 0.43% VDD and 0.38% VSS, 29,191 cells, DRC, LVS, equivalence, gate-level simulation, coverage and mutants. Every own check passes, stage WNS among them: placement now reads the clock 20 ps late at launch and early at capture, so it reads +54.6 ps against +16.6 ps signed off (38.0 ps off, target 50).
 - Top: **SIGNOFF FAIL** at 0c36d0b (28 passed; failed: slack, electrical). Recovery in shift mode failed on `hresetn` into the fabric reset synchronizer (-162.8 ps at SS), because the shift SDC bounded that path by 2500 ps counting its own 2500 ps input delay; the bound is now one shift-mode hclk period. Two pins read over the 320 ps slew limit (330.5 and 324.0 ps) after the second ECO round's routes; the threshold swap now sends their drivers to SLVT. Func setup was +21.6 ps at SS and hold +8.6 ps at FF. Its own checks that read only the build pass, and its stage WNS is 48.4 ps off at the clock tree (target 50). Flat timing and the power ratio did not run, because `make signoff` ran them before the top's sign-off had written their inputs (mended in scripts/signoff.sh).
-- The top is being laid out again at b02f99e from placement (runs/port_defects_run.rst). Its sign-off, flat timing, the power ratio and the release bars at both levels are still to run, with `make signoff` and then `make release-bars` at this commit, which go on from the stages that the build folder holds. No release has been cut from the mended design.
+- The top was laid out again at b02f99e from placement through its first ECO round, with the same figures as before (setup -8.9 ps and hold -4.1 ps on the flow's extraction after that round); the run was stopped as its second round began (runs/port_defects_run.rst). Its second round, the swap with its new slew pass, finish, sign-off, flat timing, the power ratio and the release bars at both levels are still to run, with `make signoff` and then `make release-bars` at this commit, which go on from the stages that the build folder holds. No release has been cut from the mended design.
 
 Weaknesses known and not yet fixed:
 - The top's stage WNS at the clock tree is 48.4 ps off its signed-off figure, against a target of 50 ps. The partition's placement estimate adds a fixed 20 ps each way for the tree, however much of it two registers share.
