@@ -22,6 +22,8 @@ hand-off               ``make handoff`` and ``make check-handoff`` on the same t
 
 Release 1.0 is commit ``5b0fd00``. Its one ``make signoff`` run, which built both levels from an empty build folder, wrote final databases byte for byte equal to the two above (partition SHA-256 ``61ad99f5fb71fe93...``, top ``52181151eba12e67...``), and signed them off: the partition with SIGNOFF PASS, 28 checks passed, the top with SIGNOFF PASS, 30 checks passed, on the same setup and hold figures; its own checks, flat timing and the hand-off read-back passed again (record: Release run). Every figure below therefore holds for release 1.0. The partition passes the release bars on that build as well (SIGNOFF PASS, 29 checks passed); so does the top (SIGNOFF PASS, 31 checks passed, the record check equal), as the same top database did at ``8ea750c`` (top sign-off above).
 
+Release 1.0.1 is commit ``919ca1d``. It mends five faults of release 1.0 at the ports, in the constraints and in the technology set-up, and was laid out again at both levels. Its ``make signoff`` run gave SIGNOFF PASS for the partition (28 checks passed) and the top (30 checks passed), every own check passing, flat timing among them (setup +16.7 ps at SS, hold +8.6 ps at FF), and the release bars passed at both levels (29 and 31 checks passed); its figures are in the README's targets table and the record Port defects run. The tables of this guide that give timing figures and the hand-off files' figures were measured on release 1.0 and have not been measured again on release 1.0.1; the top's sign-off of release 1.0.1 reads setup +21.6 ps at SS and hold +8.6 ps at FF in both modes, +17.1 ps at SS. The ports, pins, clocks, resets and budgets that this guide gives are the same in both releases, except ``hresetn``, which release 1.0.1 times as a synchronous hclk input (Resets below).
+
 Hand-off files
 --------------
 

@@ -77,6 +77,8 @@ a77f7bb  mwl_top        32     first ECO round        -8.9    n/a      -4.1     
 0c36d0b  mwl_partition  32     global placement       +54.6   0        not run        not run   not run  24,518  clock spread 20 ps; placed.odb as a77f7bb's
 0c36d0b  mwl_partition  32     second ECO, sign-off   +16.6   0        +9.2 (FF)      0         0        29,191  SIGNOFF PASS, 28; stage WNS met (38.0 ps)
 0c36d0b  mwl_top        32     swap, sign-off         +21.6   0        +8.6 (FF)      0         0        35,845  FAIL: shift recovery -162.8 ps, 2 slew pins
+919ca1d  mwl_partition  32     second ECO, sign-off   +16.6   0        +9.2 (FF)      0         0        29,191  SIGNOFF PASS, 28; release bars PASS, 29
+919ca1d  mwl_top        32     swap, sign-off         +21.6   0        +8.6 (FF)      0         0        35,845  SIGNOFF PASS, 30; release bars PASS, 31
 =======  =============  =====  =====================  ======  =======  =============  ========  =======  ======  ====================================================
 
 The two ECO rows of this pass stopped before a routed result, so their WNS (the repair's estimate on partly new wires) is given as n/a, and DRC is the router's count of violations when it was stopped (runs/eco_rounds.rst). Rows marked trial ran on scripts that were changed before they were committed, and are kept for their diagnosis. The top's trial global route of this pass ran on the partition's views from before its ECO round, without the completion port buffers; its worst path, ``cpl2_valid`` into partition 2 (-88.4 ps), hung the partition pin on a chain down to the spine and back, which the port buffers in the edge strip now avoid. Its trial detailed route stalled at about 180 violations on M5 and M6 from the fifth iteration and was stopped. The top's trial clock tree ran on partition views written from the partition's global route. Its worst path, ``rr_ready`` through a 32-bit carry chain into the release count (-147.3 ps), led to the RTL change of the tracker that counts the registered handshake.

@@ -175,6 +175,56 @@ first ECO round     3,020 s   extracted setup -42.2 ps, hold -15.1 ps before it,
 second ECO round    stopped   started at 07:52; stopped at 08:00 to end the session between stages
 ==================  ========  ==============================================================================
 
-Every figure so far equals that of the a77f7bb run. The second round, the swap with its slew pass, finish, the hand-off set, both levels' sign-off in ``make signoff``, flat timing, the power ratio and the top's release bars have not run at ``b02f99e``. ``make signoff`` in this build folder goes on from the first round's database.
+Every figure so far equals that of the a77f7bb run. The second round, the swap with its slew pass, finish, the hand-off set and both levels' sign-off ran at ``919ca1d`` (below), from the first round's database.
 
 Partition release bars: ``signoff run signoff/mwl_partition.toml --release -j 3 --out build/signoff/mwl_partition.release`` at ``b02f99e`` on the partition of the same build (whose databases the run at ``0c36d0b`` signed off), from 05:14 to 05:54: **SIGNOFF PASS mwl_partition: 29 passed**, the record's 16 figures within their bounds; not applicable: frozen, antenna, rebuilt, levels, faults.
+
+Run at 919ca1d
+--------------
+
+``SIGNOFF_SIDE_CORES=6 SIGNOFF_CORES=12 make signoff`` in a checkout of ``919ca1d`` (no local changes) on the same build folder, 09:51:11 to 12:25:06 on 2026-12-28: ``signoff: 34 passed, 0 failed``, 9,235 s of wall time. Every stamp of the partition's stages matched, so only its hand-off set was written again (242 s). The top went on from the first ECO round's database:
+
+==================  ========  ==============================================================================
+stage               time      result
+==================  ========  ==============================================================================
+second ECO round    2,980 s   39,090 nets routed again, clean in one attempt
+threshold swap      83 s      setup -13.5 ps at SS before; 11 cells to SLVT on the paths to
+                              ``cpl_error_q[3]`` and ``u_steer.launch_done_q[3]``, none taken back; setup
+                              +21.6 ps, hold +8.6 ps at FF after. Slew pass: 7 drivers to SLVT (among them
+                              ``pw_data_east[130]``'s flop for ``_25996_/A`` at 330.5 ps and ``scan_out[12]``'s
+                              port buffer at 324.0 ps); ``fin_seq_q[31]/D`` at 288.8 ps, driven by
+                              ``u_partition4``, printed and left; setup and hold unchanged
+finish              131 s
+views, hand-off     about 10 min
+==================  ========  ==============================================================================
+
+Partition: **SIGNOFF PASS mwl_partition: 28 passed** (``signoff run signoff/mwl_partition.toml -j 6 --record``, 1,572 s), every figure equal to the run at ``0c36d0b`` (setup +16.6 ps at SS, hold +9.2 ps at FF, 33,576 timed endpoints). Its own checks pass and each bad case fails them, stage WNS included (38.0 ps off).
+
+Top: **SIGNOFF PASS mwl_top: 30 passed; not applicable: frozen, antenna, faults, record** (``signoff run signoff/mwl_top.toml -j 12 --record``, 3,293 s, DRC 3,282 s of it on 462 of 2,310 windows):
+
+- setup +21.6 ps at SS in func mode (``u_tracker.head[6]`` into ``u_tracker.entry[38].done``), +365.2 ps in shift mode (the recovery check of ``rst_n`` into ``core_rst_n``); the shift-mode recovery from ``hresetn`` no longer fails;
+- hold +8.6 ps at FF in both modes (``u_tracker.entry[123].contents[33]`` into ``u_tracker.entry[122].contents[31]``), +17.1 ps at SS;
+- worst slew ``_22886_/A`` 293.0 ps at SS against 320 ps, no pin over; clock slew 49.9 ps at TT; port skew 54.8 ps;
+- IR 0.83% VDD, 0.94% VSS; power 301.9 mW at TT; 35,845 cells, 18,975 synthesized; 45,158 timed endpoints;
+- DRC, LVS, equivalence, gate-level simulation, crossings, levels and mutants (survivors as listed in the testbench notes) pass.
+
+The top's own checks, in its lane and after its sign-off: scan shift (72 chains, 69,166 scan flops, 241 s), reset-x on the RTL and the final netlists, SLVT share 3.45% (1,237 of 35,845 cells), channels (widest 11.664 um), top floorplan, hand-off read-back (12 sessions), the crossing simulation (48 core reset phases, 338 loads), stage WNS (placement +34.6, clock tree -26.8, global route -12.2 ps against +21.6 ps, worst 48.4 ps off, limit 50), flat timing and the idle power ratio pass, and each bad case fails:
+
+::
+
+  PASS flat_timing mwl_top flat, worst setup +16.7 ps (func ss), hold +8.6 ps (func ff)
+  PASS idle_power_ratio 0.0558 (idle 4.264 mW, full load 76.364 mW, limit 0.15, partitions alone 0.0115, parasitics read)
+
+Flat timing by mode and corner: func SS setup +16.7 ps, hold +21.1 ps; func FF hold +8.6 ps; shift SS setup +358.1 ps, hold +21.1 ps; shift FF hold +8.6 ps; no unannotated driver and no unchecked pin.
+
+``runs/signoff.csv`` holds this run's figures (the partition's rows unchanged, the top's new), and ``runs/rc_correlation.rst`` was written again by ``make check-rc`` in it.
+
+Release bars
+------------
+
+The two commands of ``make release-bars`` ran side by side on the same build, at ``919ca1d``, from 12:57:41 on 2026-12-28, nothing else running:
+
+- ``signoff run signoff/mwl_partition.toml --release -j 3 --out build/signoff/mwl_partition.release`` (to 13:35:27): **SIGNOFF PASS mwl_partition: 29 passed**; not applicable: frozen, antenna, rebuilt, levels, faults; record 16 of 16 within bounds.
+- ``signoff run signoff/mwl_top.toml --release -j 12 --out build/signoff/mwl_top.release`` (to 13:48:57, 51 min 16 s, DRC 3,067 s): **SIGNOFF PASS mwl_top: 31 passed**; not applicable: frozen, antenna, faults; record 16 of 16 within bounds.
+
+Release 1.0.1 is commit ``919ca1d``, the design of this run: both levels signed off, every own check passing, and the release bars passed at both levels. The layout picture in the README (``make pictures``) is of this build.

@@ -12,7 +12,7 @@ Run
 
 ========  ================================================================
 database  ``build/mwl_partition/routed.odb`` (sha256 ``9c40dac724a4356d``)
-checkout  commit 0c36d0b
+checkout  commit 919ca1d
 result    PASS: M2 to M6 within 10%, worst M4 C +3.5%
 ========  ================================================================
 

@@ -14,16 +14,16 @@ mwl_partition,synth_cells,23922
 mwl_partition,timed_endpoints,33576
 mwl_partition,wire_length_um,390234
 mwl_top,bench_waves_per_kcycle,8000
-mwl_top,cell_area_um2,7535.43
+mwl_top,cell_area_um2,7549.04
 mwl_top,core_area_um2,221801
 mwl_top,die_area_um2,223242
-mwl_top,excepted_endpoints,420
+mwl_top,excepted_endpoints,416
 mwl_top,exceptions,24
-mwl_top,hold_slack_ns,0.001089
-mwl_top,max_delays_ns,3.75
+mwl_top,hold_slack_ns,0.008567
+mwl_top,max_delays_ns,13.75
 mwl_top,period_ns,1.25
-mwl_top,power_mw,303.164
-mwl_top,setup_slack_ns,0.028189
-mwl_top,synth_cells,19075
+mwl_top,power_mw,301.854
+mwl_top,setup_slack_ns,0.021586
+mwl_top,synth_cells,18975
 mwl_top,timed_endpoints,45158
-mwl_top,wire_length_um,1.0381e+06
+mwl_top,wire_length_um,1.04953e+06

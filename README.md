@@ -4,7 +4,7 @@ The launcher takes task records and their payload from the task shader, steers e
 
 ![the routed top](runs/mwl_top_layout.png)
 
-The picture shows the top of release 1.0 (the `make signoff` run at commit 5b0fd00) with its partition (`make pictures`): each partition's four payload banks and its task-queue macro at the inner edge, the spine's logic between the rows, and the pins by interface.
+The picture shows the top of release 1.0.1 (the `make signoff` run at commit 919ca1d) with its partition (`make pictures`): each partition's four payload banks and its task-queue macro at the inner edge, the spine's logic between the rows, and the pins by interface.
 
 ## Targets and results
 
@@ -12,37 +12,37 @@ Figures at SS rest on the SRAMs' typical-only Liberty, so they are estimates. Ea
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition setup | 1.25 ns at SS, 5% OCV | WNS +16.6 ps after both ECO rounds, sign-off's figure; SIGNOFF PASS (release 1.0: +19.2 ps) | `make signoff` at 0c36d0b, runs/port_defects_run.rst (`signoff run signoff/mwl_partition.toml -j 6 --record`); release 1.0: `make signoff` at 5b0fd00, runs/release_run.rst |
-| top setup | 1.25 ns at SS, 5% OCV | release 1.0: WNS +28.2 ps after both ECO rounds and the threshold swap, sign-off's figure; SIGNOFF PASS. Mended design: +21.6 ps in func mode, but sign-off FAIL on recovery in shift mode (-162.8 ps at SS, an SDC bound since mended) and two slew pins; laid out again at b02f99e | release 1.0: `make signoff` at 5b0fd00 (`signoff run signoff/mwl_top.toml -j 11 --record`), runs/release_run.rst; mended design: `make signoff` at 0c36d0b, runs/port_defects_run.rst |
-| hold in every mode at SS and FF | met after routing | partition +9.2 ps at FF, +25.9 ps at SS; top (release 1.0) +1.1 ps at FF in both modes, +18.7 ps at SS; top of the mended design +8.6 ps at FF, +17.1 ps at SS, not signed off | partition and mended top: `make signoff` at 0c36d0b, runs/port_defects_run.rst; top: release 1.0, runs/release_run.rst |
-| partition size | about 24,000 cells, TASKS 32 to 64 | 23,922 cells synthesized at TASKS = 32, 24,518 placed, 29,191 final | `make signoff` at 0c36d0b, runs/port_defects_run.rst |
-| top size | about 16,000 cells | release 1.0 (5b0fd00): 19,075 synthesized, 31,145 placed, 35,669 final | release 1.0: `make signoff` at 5b0fd00, runs/signoff.csv and runs/release_run.rst; placed count from the build of 9c75ee2, whose global route release 1.0 repeats byte for byte (runs/mwl_top_trial.rst) |
-| whole block | about 208,000 placed cells | release 1.0 (5b0fd00), eight partitions and the top: 227,601 placed, 277,189 final. Most of the cells added after synthesis come from each partition's clock tree stage (the tree and 2,533 hold buffers) and from the top's placement repair (9,476 buffers on the long nets to the partitions' input pins) | the partition and top rows; the partition's 30,190 final cells in runs/index.rst; runs/mwl_partition_closure.rst |
+| partition setup | 1.25 ns at SS, 5% OCV | WNS +16.6 ps after both ECO rounds, sign-off's figure; SIGNOFF PASS, and the release bars pass (release 1.0: +19.2 ps) | release 1.0.1: `make signoff` at 919ca1d, runs/port_defects_run.rst (`signoff run signoff/mwl_partition.toml -j 6 --record`, and `make release-bars`); release 1.0: `make signoff` at 5b0fd00, runs/release_run.rst |
+| top setup | 1.25 ns at SS, 5% OCV | WNS +21.6 ps after both ECO rounds and the threshold swap, sign-off's figure; SIGNOFF PASS, and the release bars pass (release 1.0: +28.2 ps) | release 1.0.1: `make signoff` at 919ca1d, runs/port_defects_run.rst (`signoff run signoff/mwl_top.toml -j 12 --record`, and `make release-bars`); release 1.0: runs/release_run.rst |
+| hold in every mode at SS and FF | met after routing | partition +9.2 ps at FF, +25.9 ps at SS; top +8.6 ps at FF in both modes, +17.1 ps at SS (release 1.0: +1.1 ps at FF) | release 1.0.1: `make signoff` at 919ca1d, runs/port_defects_run.rst; release 1.0: runs/release_run.rst |
+| partition size | about 24,000 cells, TASKS 32 to 64 | 23,922 cells synthesized at TASKS = 32, 24,518 placed, 29,191 final | `make signoff` at 919ca1d, runs/port_defects_run.rst |
+| top size | about 16,000 cells | 18,975 synthesized, 31,100 placed, 35,845 final (release 1.0: 19,075, 31,145 and 35,669) | release 1.0.1: `make signoff` at 919ca1d, runs/port_defects_run.rst, runs/signoff.csv; release 1.0: runs/release_run.rst |
+| whole block | about 208,000 placed cells | release 1.0.1, eight partitions and the top: 227,244 placed, 269,373 final. Most of the cells added after synthesis come from each partition's clock tree stage (the tree and its hold buffers) and from the top's placement repair (buffers on the long nets to the partitions' input pins) | the partition and top rows (8 x 24,518 + 31,100 placed; 8 x 29,191 + 35,845 final) |
 | partition outline | 53% starting utilization | 149.472 x 135.000 um die (20,178.72 um2), core 149.472 x 132.840 um, 52.9% at the floorplan; fixed at RTL freeze and locked | runs/rtl_freeze.rst |
 | top outline | two rows of four, channels at most 12 um | 656.208 x 340.200 um die (223,241.96 um2), core 654.048 x 339.120 um, channels 11.664 um, spine 59.4 um; fixed at RTL freeze and locked | runs/mwl_top_place.rst, runs/rtl_freeze.rst |
 | first-wave latency | at most 10 cycles | 8 cycles (`bench_first_wave_cycles`) | `signoff run signoff/mwl_partition.toml --only lock,design,bench,mutants`, commit d1dca32 |
 | throughput | at least 7,990 waves per 1,000 cycles | 8,000 (`bench_waves_per_kcycle`) | `signoff run signoff/mwl_top.toml --only lock,design,bench,mutants`, commit d1dca32 |
 | mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 19 of 20; top 29 of 30 and 19 of 20; the survivors are listed with their reasons in doc/verification.rst | the same two runs, and every CI run |
-| SLVT share | at most 25% of cells | partition 6.46%; top 3.47% (release 1.0), 3.43% (mended design, not signed off); final databases | `make check-slvt` in `make signoff` at 0c36d0b, runs/port_defects_run.rst; top: release 1.0's `make signoff` run |
-| idle power | at most 15% of full load | 0.0557 (idle 4.317 mW, full load 77.546 mW) | `make check-power-ratio` in release 1.0's `make signoff` run |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.43% VDD, 0.38% VSS; top (release 1.0) 0.84% VDD, 0.95% VSS (with the partition's drop behind each bump) | partition: `make signoff` at 0c36d0b, runs/port_defects_run.rst; top: release 1.0's sign-off run, runs/release_run.rst |
-| RC correlation | M2 to M6 within 10% of OpenRCX on the routed partition | met: worst M4 C +3.5%, every layer's resistance equal | `make check-rc` in `make signoff` at 0c36d0b, runs/port_defects_run.rst, runs/rc_correlation.rst |
-| stage WNS | placement, clock tree and global route within 50 ps of signed-off WNS | partition +54.6, +52.2 and +26.0 ps against +16.6 ps, worst 38.0 ps off (placement); top of the mended design +34.6, -26.8 and -12.2 ps against +21.6 ps, worst 48.4 ps off (clock tree); top of release 1.0 worst 25.0 ps off | `make check-stage-wns` in `make signoff` at 0c36d0b, runs/port_defects_run.rst; release 1.0: runs/release_run.rst |
+| SLVT share | at most 25% of cells | partition 6.46%; top 3.45% (release 1.0: 3.47%); final databases | `make check-slvt` in `make signoff` at 919ca1d, runs/port_defects_run.rst |
+| idle power | at most 15% of full load | 0.0558 (idle 4.264 mW, full load 76.364 mW; release 1.0: 0.0557) | `make check-power-ratio` in `make signoff` at 919ca1d, runs/port_defects_run.rst |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.43% VDD, 0.38% VSS; top 0.83% VDD, 0.94% VSS (with the partition's drop behind each bump) | sign-off at both levels in `make signoff` at 919ca1d, runs/port_defects_run.rst |
+| RC correlation | M2 to M6 within 10% of OpenRCX on the routed partition | met: worst M4 C +3.5%, every layer's resistance equal | `make check-rc` in `make signoff` at 919ca1d, runs/port_defects_run.rst, runs/rc_correlation.rst |
+| stage WNS | placement, clock tree and global route within 50 ps of signed-off WNS | partition +54.6, +52.2 and +26.0 ps against +16.6 ps, worst 38.0 ps off (placement); top +34.6, -26.8 and -12.2 ps against +21.6 ps, worst 48.4 ps off (clock tree); release 1.0's top worst 25.0 ps off | `make check-stage-wns` in `make signoff` at 919ca1d, runs/port_defects_run.rst; release 1.0: runs/release_run.rst |
 
 ## Status
 
-**The design as it stands is not signed off at both levels yet.** Release 1.0 (commit 5b0fd00) was signed off at both levels (SIGNOFF PASS in its `make signoff` run and with the release bars, runs/release_run.rst), but it has five faults that are mended since: a stray wave credit in the cycle before a wave was taken, so a partition could hold more waves than WAVE_CREDITS; TASKS_IN and TASKS_OUT returned the count from before a fabric reset; the counter snapshot could reload under a core reset while hclk was loading it; `hresetn` was not timed as the synchronous hclk input that the address-phase capture samples; and the technology set-up gave TT and FF each other's temperature. runs/port_defects_run.rst records the mends, the tests that fail on release 1.0's RTL and pass on the mended one, and the new layout.
+**Release 1.0.1 (commit 919ca1d) is signed off at both levels**: one `make signoff` run at that commit gave SIGNOFF PASS for the partition (28 checks passed) and for the top (30 checks passed), with every own check passing and each bad case failing (`signoff: 34 passed, 0 failed`), and `make release-bars` on the same build passed at both levels (partition 29 passed, top 31 passed, each record's 16 figures within bounds). runs/port_defects_run.rst records the run, its figures and its stage times.
 
-The partition's new layout comes from `make signoff` at a77f7bb, and `make signoff` at 0c36d0b ran sign-off at both levels on it after the stage-WNS mend, which changed only the partition's placement estimate and left its databases byte for byte as they were:
+Release 1.0.1 mends five faults of release 1.0 (commit 5b0fd00): a stray wave credit in the cycle before a wave was taken, so a partition could hold more waves than WAVE_CREDITS; TASKS_IN and TASKS_OUT returned the count from before a fabric reset; the counter snapshot could reload under a core reset while hclk was loading it; `hresetn` was not timed as the synchronous hclk input that the address-phase capture samples; and the technology set-up gave TT and FF each other's temperature. Each of the first three has a test that fails on release 1.0's RTL and passes on the mended one (runs/port_defects_run.rst, Tests). Release 1.0's run and figures stay in runs/release_run.rst.
 
-- Partition: **SIGNOFF PASS** (28 passed, `signoff run signoff/mwl_partition.toml -j 6 --record` at 0c36d0b): setup +16.6 ps at SS, hold +9.2 ps at FF, no slew or capacitance pin over, clock slew 44.9 ps at TT, port skew 58.3 ps (limit 62.5), IR 0.43% VDD and 0.38% VSS, 29,191 cells, DRC, LVS, equivalence, gate-level simulation, coverage and mutants. Every own check passes, stage WNS among them: placement now reads the clock 20 ps late at launch and early at capture, so it reads +54.6 ps against +16.6 ps signed off (38.0 ps off, target 50).
-- Top: **SIGNOFF FAIL** at 0c36d0b (28 passed; failed: slack, electrical). Recovery in shift mode failed on `hresetn` into the fabric reset synchronizer (-162.8 ps at SS), because the shift SDC bounded that path by 2500 ps counting its own 2500 ps input delay; the bound is now one shift-mode hclk period. Two pins read over the 320 ps slew limit (330.5 and 324.0 ps) after the second ECO round's routes; the threshold swap now sends their drivers to SLVT. Func setup was +21.6 ps at SS and hold +8.6 ps at FF. Its own checks that read only the build pass, and its stage WNS is 48.4 ps off at the clock tree (target 50). Flat timing and the power ratio did not run, because `make signoff` ran them before the top's sign-off had written their inputs (mended in scripts/signoff.sh).
-- The top was laid out again at b02f99e from placement through its first ECO round, with the same figures as before (setup -8.9 ps and hold -4.1 ps on the flow's extraction after that round); the run was stopped as its second round began (runs/port_defects_run.rst). Its second round, the swap with its new slew pass, finish, sign-off, flat timing, the power ratio and the release bars at both levels are still to run, with `make signoff` and then `make release-bars` at this commit, which go on from the stages that the build folder holds. No release has been cut from the mended design.
+- Partition: setup +16.6 ps at SS, hold +9.2 ps at FF, no slew or capacitance pin over, port skew 58.3 ps (limit 62.5), IR 0.43% VDD and 0.38% VSS, 29,191 cells. Its databases are byte for byte those of the layout of a77f7bb, which this run found up to date by content.
+- Top: setup +21.6 ps at SS, hold +8.6 ps at FF in both modes, worst slew 293.0 ps (limit 320), clock slew 49.9 ps, port skew 54.8 ps, IR 0.83% VDD and 0.94% VSS, 301.9 mW at TT, 35,845 cells. Flat timing across both levels: setup +16.7 ps at SS, hold +8.6 ps at FF. The top's layout ran from placement at b02f99e and from its second ECO round at 919ca1d, in one build folder; no input of its stages differs between those commits.
+- The layout took 242 s for the partition's hand-off set and 3,764 s for the top's second ECO round onwards in this run; the whole `make signoff` invocation took 9,235 s. The partition's layout (a77f7bb run) took 150 min and the top's stages up to the first ECO round 2 h 30 min (b02f99e run), so a rebuild from an empty build folder takes about 6 h 10 min of layout and then about 1 h 10 min for the top's sign-off and the checks after it, at 12 threads, from these stage times alone; it has not been run in one invocation at 919ca1d.
 
 Weaknesses known and not yet fixed:
 - The top's stage WNS at the clock tree is 48.4 ps off its signed-off figure, against a target of 50 ps. The partition's placement estimate adds a fixed 20 ps each way for the tree, however much of it two registers share.
-- Machine time: release 1.0's rebuild with both sign-off runs took about 9 h 15 min of wall time (about 7 h from the stage times measured alone), over the six-hour aim. In the run of a77f7bb the partition's layout took 150 min (detailed route 30 min, ECO rounds 40 and 51 min), against about 3 h 45 min in release 1.0's. The top's two ECO rounds each route all of its nets again (50 and 56 min at a77f7bb), and its sign-off took 57 min at 0c36d0b.
-- The partition's port skew is 58.3 ps against a limit of 62.5 ps (`reset_n` register 58 ps ahead of the mean at SS), and the top's hold at FF was +1.1 ps in release 1.0; a margin of a few picoseconds for a variation that the views do not carry is not there.
+- Machine time: release 1.0's rebuild with both sign-off runs took about 9 h 15 min of wall time (about 7 h from the stage times measured alone), over the six-hour aim. In the run of a77f7bb the partition's layout took 150 min (detailed route 30 min, ECO rounds 40 and 51 min), against about 3 h 45 min in release 1.0's. The top's two ECO rounds each route all of its nets again (50 min at b02f99e, 50 min at 919ca1d), and its sign-off took 55 min at 919ca1d, DRC most of it.
+- The partition's port skew is 58.3 ps against a limit of 62.5 ps (`reset_n` register 58 ps ahead of the mean at SS), and the top's hold at FF is +8.6 ps (+1.1 ps in release 1.0); a margin for a variation that the views do not carry is thin.
 - In release 1.0 the partition's port buffers stood a median 111 um from their pins (`pw_data[253]` about 143 um, so its input limit is 145 ps), and the top's reset net ran through a chain of 15 repeaters to the partitions' `rst_n` pins. Moving the buffers to the pins cost 47 ps at global route in a trial (runs/partition_port_buffers.rst).
 - The swap stage checks hold in func mode only (shift-mode hold passed at sign-off). Its slew pass only changes threshold voltage: a pin that an SLVT driver does not bring under the limit, or whose driver is a partition, is printed and left to sign-off. The ECO rounds repair their new nets on wire-load models (EST-0027).
 
