@@ -3,26 +3,23 @@ Integration
 
 The launcher is delivered as one hard block, ``mwl_top``, 656.208 by 340.200 um, which holds eight placed copies of the hardened ``mwl_partition``, 149.472 by 135.000 um. Partitions 0 to 3 form the north row, placed R0, and partitions 4 to 7 the south row, placed MX, with the top's logic on the spine between them. The GPU places the top. The partition's set is delivered as well, for timing or rebuilding the top against it.
 
-Every figure below is marked with the run that it comes from:
+This guide describes release 1.0.1, commit ``919ca1d``. Every figure below is marked with the run that it comes from; all of them are runs of ``make signoff`` at ``919ca1d`` and of the checks on the build folder that it left (record: Port defects run, sections Run at 919ca1d and Release bars):
 
 =====================  ===================================================================================================
 run                    what it is
 =====================  ===================================================================================================
-final databases        the final database of each level, read by ``scripts/handoff/pin_map.tcl``: the partition from the
-                       build of commit ``ed18322`` (record: Partition closure build), the top from the build with the
-                       split step of commit ``8ea750c`` on that partition's views (record: Top trial on the present flow)
-partition sign-off     ``signoff run signoff/mwl_partition.toml --record`` on that partition database, SIGNOFF PASS with
-                       28 checks passed (record: Partition closure build)
-top sign-off           ``signoff run signoff/mwl_top.toml --release`` on that top database, SIGNOFF PASS with 31 checks
-                       passed under the release bars (record: Top trial on the present flow)
-flat timing            ``make check-flat-timing`` on the data of both sign-off runs (record: Top trial on the present
-                       flow)
-hand-off               ``make handoff`` and ``make check-handoff`` on the same two databases (record: Hand-off read-back)
+final databases        the final database of each level in that build folder, read by ``scripts/handoff/pin_map.tcl``
+partition sign-off     ``signoff run signoff/mwl_partition.toml --record`` on the partition's final database: SIGNOFF
+                       PASS, 28 checks passed; under the release bars (``make release-bars``) SIGNOFF PASS, 29 checks
+                       passed
+top sign-off           ``signoff run signoff/mwl_top.toml --record`` on the top's final database: SIGNOFF PASS, 30
+                       checks passed; under the release bars SIGNOFF PASS, 31 checks passed
+flat timing            ``make check-flat-timing`` on the data of both sign-off runs
+hand-off               the hand-off sets that ``make signoff`` wrote from the two final databases, and their read-back
+                       (``make check-handoff``), 12 sessions
 =====================  ===================================================================================================
 
-Release 1.0 is commit ``5b0fd00``. Its one ``make signoff`` run, which built both levels from an empty build folder, wrote final databases byte for byte equal to the two above (partition SHA-256 ``61ad99f5fb71fe93...``, top ``52181151eba12e67...``), and signed them off: the partition with SIGNOFF PASS, 28 checks passed, the top with SIGNOFF PASS, 30 checks passed, on the same setup and hold figures; its own checks, flat timing and the hand-off read-back passed again (record: Release run). Every figure below therefore holds for release 1.0. The partition passes the release bars on that build as well (SIGNOFF PASS, 29 checks passed); so does the top (SIGNOFF PASS, 31 checks passed, the record check equal), as the same top database did at ``8ea750c`` (top sign-off above).
-
-Release 1.0.1 is commit ``919ca1d``. It mends five faults of release 1.0 at the ports, in the constraints and in the technology set-up, and was laid out again at both levels. Its ``make signoff`` run gave SIGNOFF PASS for the partition (28 checks passed) and the top (30 checks passed), every own check passing, flat timing among them (setup +16.7 ps at SS, hold +8.6 ps at FF), and the release bars passed at both levels (29 and 31 checks passed); its figures are in the README's targets table and the record Port defects run. The tables of this guide that give timing figures and the hand-off files' figures were measured on release 1.0 and have not been measured again on release 1.0.1; the top's sign-off of release 1.0.1 reads setup +21.6 ps at SS and hold +8.6 ps at FF in both modes, +17.1 ps at SS. The ports, pins, clocks, resets and budgets that this guide gives are the same in both releases, except ``hresetn``, which release 1.0.1 times as a synchronous hclk input (Resets below).
+The final databases are the delivered layout: SHA-256 ``794c66121814981a...`` for the partition and ``5828c8cf85a83585...`` for the top, as each hand-off set's ``SOURCES`` lists them.
 
 Hand-off files
 --------------
@@ -53,20 +50,20 @@ Constraints by mode and corner
 
 The project's constraints count every port budget from the clock arrival at one register near the mean arrival of all registers, by a reference pin inside the block. An integrator's tools cannot use that pin, so each hand-off SDC carries every budget as a plain delay from the clock edge at the port, with the reference register's arrival at that corner added: its late arrival for a ``-max`` delay and its early arrival for a ``-min`` delay, which is how the timer takes a reference pin. The first lines of each SDC name the register and give both arrivals.
 
-That arrival differs by corner by far more than the 30 ps window of the clocks check (the top's clk reference is 733.2 ps late at SS and 445.1 ps at FF), so one SDC cannot serve every corner. Each SDC must be read with the Liberty and SPEF of its corner and with clocks propagated, which it sets. Read that way, the hand-off set gives the same setup and hold slack as the sign-off runs at every mode and corner of both levels (hand-off).
+That arrival differs by corner by far more than the 30 ps window of the clocks check (the top's clk reference is 727.1 ps late at SS and 438.2 ps at FF), so one SDC cannot serve every corner. Each SDC must be read with the Liberty and SPEF of its corner and with clocks propagated, which it sets. Read that way, the hand-off set gives the same setup and hold slack as the sign-off runs at every mode and corner of both levels (hand-off).
 
 ==========  ======  ======  ============================================  ================  ================
 level       clock   corner  reference register                            early arrival ps  late arrival ps
 ==========  ======  ======  ============================================  ================  ================
-partition   clk     SS      ``u_granule_list.next_granule[448]``          376.8             431.7
-partition   clk     TT      ``u_granule_list.next_granule[617]``          273.3             312.9
-partition   clk     FF      ``u_granule_list.next_granule[817]``          216.7             246.6
-top         clk     SS      ``u_tracker.entry[108].contents[4]``          645.4             733.2
-top         clk     TT      ``u_tracker.entry[97].contents[0]``           485.0             550.6
-top         clk     FF      ``u_tracker.entry[122].contents[26]``         392.9             445.1
-top         hclk    SS      ``ahb_hrdata[24]``                            107.9             126.5
-top         hclk    TT      ``ahb_hrdata[24]``                            80.8              94.4
-top         hclk    FF      ``ahb_hrdata[24]``                            65.5              76.1
+partition   clk     SS      ``u_granule_list.next_granule[949]``          347.7             399.9
+partition   clk     TT      ``u_granule_list.next_granule[455]``          254.6             291.2
+partition   clk     FF      ``u_granule_list.next_granule[329]``          203.2             231.4
+top         clk     SS      ``u_tracker.entry[104].contents[5]``          640.1             727.1
+top         clk     TT      ``fin_seq_q[38]``                             481.4             543.5
+top         clk     FF      ``u_steer.owner_dest[2]``                     389.4             438.2
+top         hclk    SS      ``u_cdc.idle_block``                          102.7             120.8
+top         hclk    TT      ``u_cdc.idle_block``                          76.7              89.9
+top         hclk    FF      ``u_cdc.idle_block``                          62.1              72.3
 ==========  ======  ======  ============================================  ================  ================
 
 Both modes have the same reference registers and arrivals (hand-off).
@@ -107,18 +104,18 @@ Clocks
 ------
 
 =========  ==================================  =============  =============  =====================================
-clock      pin                                 func period    shift period   mean arrival at the registers, SS,
-                                                                             TT and FF (ps)
+clock      pin                                 func period    shift period   mean arrival at the port
+                                                                             registers, SS, TT and FF (ps)
 =========  ==================================  =============  =============  =====================================
-``clk``    top: north, M5, x = 328.080 um      1.25 ns        10 ns          689.3, 517.8, 419.0 (top sign-off)
-``hclk``   top: west, M4, y = 174.336 um       2.5 ns, asyn-  10 ns          134.9, 100.1, 80.4 (top sign-off)
+``clk``    top: north, M5, x = 328.080 um      1.25 ns        10 ns          683.6, 512.4, 413.8 (top sign-off)
+``hclk``   top: west, M4, y = 174.336 um       2.5 ns, asyn-  10 ns          129.2, 95.6, 76.7 (top sign-off)
                                                chronous to
                                                clk
-``clk``    partition: inner edge, M5,          1.25 ns        10 ns          403.6, 293.1, 231.6 (partition
+``clk``    partition: inner edge, M5,          1.25 ns        10 ns          373.8, 272.9, 217.3 (partition
            x = 74.736 um                                                     sign-off)
 =========  ==================================  =============  =============  =====================================
 
-The pin positions come from the final databases. Uncertainty is 40 ps for setup and 8 ps for hold in both modes. At the top, each partition's ``clk`` comes from a root clock gate on the spine. The registers on port paths lie within 32.4 ps of the clk mean and 57.2 ps of the hclk mean at SS (top sign-off, against 62.5 and 125 ps).
+The pin positions come from the final databases. Uncertainty is 40 ps for setup and 8 ps for hold in both modes. At the top, each partition's ``clk`` comes from a root clock gate on the spine. The registers on the top's port paths lie within 32.3 ps of the clk mean and 54.8 ps of the hclk mean at SS (top sign-off, against 62.5 and 125 ps), and the partition's within 58.3 ps of its clk mean, the register of ``reset_n`` being the earliest (partition sign-off, against 62.5 ps).
 
 Resets
 ------
@@ -135,8 +132,8 @@ Static IR drop is at most 3% per rail, counted from the bumps, so the drop in th
 ==========  =====  ================  ==================  ==================  ===================
 level       share  limit at 0.63 V   drop on VDD         drop on VSS         run
 ==========  =====  ================  ==================  ==================  ===================
-partition   1.0%   6.3 mV            0.39%               0.38%               partition sign-off
-top         2.0%   12.6 mV           0.84%               0.95%               top sign-off
+partition   1.0%   6.3 mV            0.43%               0.38%               partition sign-off
+top         2.0%   12.6 mV           0.83%               0.94%               top sign-off
 ==========  =====  ================  ==================  ==================  ===================
 
 The analysis adds 4.0 mW for each 256x128 SRAM and 1.5 mW for each 128x64 SRAM (17.5 mW per partition), an assumption of the specification rather than a model of the macros.
@@ -149,7 +146,7 @@ The top's abstract obstructs M1 to M9 and the threshold-voltage layers over its 
 Port budgets
 ------------
 
-The external delays below are the time that the neighbours may use outside the block, counted from the mean clock arrival at the block's registers. In the hand-off SDC each ``-max`` input delay is the external delay plus the late arrival of the table above, each ``-min`` input delay the early arrival, each ``-max`` output delay the external delay less the late arrival and each ``-min`` output delay the early arrival negated. At SS in func mode, ``ti_task_valid`` thus reads 1233.2 ps (``-max``) and 645.4 ps (``-min``), and ``wave0_valid`` -53.2 ps and -645.4 ps (hand-off).
+The external delays below are the time that the neighbours may use outside the block, counted from the mean clock arrival at the block's registers. In the hand-off SDC each ``-max`` input delay is the external delay plus the late arrival of the table above, each ``-min`` input delay the early arrival, each ``-max`` output delay the external delay less the late arrival and each ``-min`` output delay the early arrival negated. At SS in func mode, ``ti_task_valid`` thus reads 1227.1 ps (``-max``) and 640.1 ps (``-min``), and ``wave0_valid`` -47.1 ps and -640.1 ps (hand-off).
 
 =========================================  ======  ==================  ================  =========
 top ports                                  clock   func, max           func, min         shift
@@ -182,25 +179,25 @@ Every ``-min`` delay of the partition is 0. The partition's budgets split each p
 Pin limits of the partition's timing model
 ------------------------------------------
 
-``write_timing_model`` writes no limits on the model's pins, so the views step adds them after the model (``flow/lib/views.tcl``). Each input carries a ``max_transition``: the library's 320 ps less what the partition's own wire from that pin adds to the slew at its loads, measured on the final extraction at that corner with a 240 ps ramp at the pin. On the partition's views that the top was built on and signed off with, the limits run from 145 ps at SS and TT and 144 ps at FF (``pw_data[253]``, whose input buffer stands about 143 um from its pin) to 319 ps, median 239 ps, over 645 inputs (hand-off). An input driven within its limit keeps every load inside the partition within the library's limit. Each output carries a ``max_capacitance`` of 92.16 fF, the largest load of its delay tables. The model's setup and hold constraints at the inputs are single values taken at a sharp edge, so an edge near its limit makes data later inside the partition than the model says. Flat timing (below) reads the real edges.
+``write_timing_model`` writes no limits on the model's pins, so the views step adds them after the model (``flow/lib/views.tcl``). Each input carries a ``max_transition``: the library's 320 ps less what the partition's own wire from that pin adds to the slew at its loads, measured on the final extraction at that corner with a 240 ps ramp at the pin. On the partition's views that the top was built on and signed off with, the limits run from 135 ps at SS and TT and 134 ps at FF (``pw_data[245]``, whose input buffer stands 139.7 um from its pin, counted as the sum of the x and y distances, final databases) to 319 ps, median 244 ps at SS and 243 ps at TT and FF, over 645 inputs (hand-off). The partition's 919 port buffers stand a median 109.6 um from their pins, 186.2 um at most (``tq_data[33]``; final databases). An input driven within its limit keeps every load inside the partition within the library's limit. Each output carries a ``max_capacitance`` of 92.16 fF, the largest load of its delay tables. The model's setup and hold constraints at the inputs are single values taken at a sharp edge, so an edge near its limit makes data later inside the partition than the model says. Flat timing (below) reads the real edges.
 
 Timing on the partition's views and flat
 ----------------------------------------
 
 Sign-off times the top with each partition as its Liberty model, which leaves out the paths inside the partitions. The flat timing check times the same build with the partition's netlist and parasitics under each copy, and counts the port budgets from the mean over every register, the partitions' included.
 
-On the pair above the flat check passes:
+On the delivered pair the flat check passes:
 
 ======  ======  =====  ================================  ================
 mode    corner  check  top on partition views (top       flat (flat
                        sign-off and hand-off) ps         timing) ps
 ======  ======  =====  ================================  ================
-func    SS      setup  +28.2                             +3.4
-func    SS      hold   +21.1                             +21.1
-func    FF      hold   +1.1                              +1.1
-shift   SS      setup  +359.1                            +331.5
-shift   SS      hold   +18.7                             +21.1
-shift   FF      hold   +1.1                              +1.1
+func    SS      setup  +21.6                             +16.7
+func    SS      hold   +17.1                             +21.1
+func    FF      hold   +8.6                              +8.6
+shift   SS      setup  +365.2                            +358.1
+shift   SS      hold   +17.1                             +21.1
+shift   FF      hold   +8.6                              +8.6
 ======  ======  =====  ================================  ================
 
-The top's figures count recovery checks with setup, as sign-off's figures do, so its setup in shift mode at SS is the recovery check from ``rst_n`` into ``core_rst_n``. The flat run counts the port budgets from ``u_partition7/u_slot_table.chain_tail_all[113]``, whose clock arrives at 760.8 ps at SS, 27.6 ps later than the top's own reference register (733.2 ps), so every input budget starts 27.6 ps later. That is the whole difference in the recovery check of ``rst_n``. The flat run's worst setup paths in func mode at SS are inputs, ``cpl7_credit`` into ``u_gates.cpl_credit_q[7]`` (+3.4 ps) and ``cpl3_valid`` into ``u_gates.cpl_valid_q[3]`` (+3.9 ps), while the top's worst is ``u_tracker.head[4]`` into the enable of a clock gate (+28.2 ps). In shift mode at SS the top's worst hold path is the input ``scan_in[64]`` into ``u_gates.gate[4].u_gate.enable`` (+18.7 ps), and the flat run's is the same path as in func mode, ``pw_data_west[368]`` into ``u_gates.gate[5].u_gate.enable`` (+21.1 ps).
+The top's figures count recovery checks with setup, as sign-off's figures do, so its setup in shift mode at SS is the recovery check from ``rst_n`` into ``core_rst_n``. The flat run counts the port budgets from ``u_partition6/u_payload.buffer1[317]``, whose clock arrives at 734.2 ps at SS, 7.1 ps later than the top's own reference register (727.1 ps), so every input budget starts 7.1 ps later. That is the whole difference in the recovery check of ``rst_n``. The flat run's worst setup path in func mode at SS lies inside each partition copy, ``u_payload.front_first`` into ``u_payload.read_addr[6]`` (+16.7 ps; +16.6 ps at the partition's sign-off), and its worst path outside the copies is the top's own worst, ``u_tracker.head[6]`` into ``u_tracker.entry[38].done`` (+21.6 ps in both runs). The top's worst hold path at SS, in both modes, is the input ``ti_pay_data[14]`` into ``pw_data_west[14]`` (+17.1 ps), which the flat run, with its later budget start, reads at +23.6 ps; the flat run's worst at SS is ``u_partition5/fin_granules[0]`` into ``u_steer.fin_granules_q[45]`` (+21.1 ps). At FF both runs' worst hold path is ``u_tracker.entry[123].contents[33]`` into ``u_tracker.entry[122].contents[31]`` (+8.6 ps).

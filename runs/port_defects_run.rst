@@ -191,11 +191,11 @@ second ECO round    2,980 s   39,090 nets routed again, clean in one attempt
 threshold swap      83 s      setup -13.5 ps at SS before; 11 cells to SLVT on the paths to
                               ``cpl_error_q[3]`` and ``u_steer.launch_done_q[3]``, none taken back; setup
                               +21.6 ps, hold +8.6 ps at FF after. Slew pass: 7 drivers to SLVT (among them
-                              ``pw_data_east[130]``'s flop for ``_25996_/A`` at 330.5 ps and ``scan_out[12]``'s
-                              port buffer at 324.0 ps); ``fin_seq_q[31]/D`` at 288.8 ps, driven by
-                              ``u_partition4``, printed and left; setup and hold unchanged
+                              ``pw_data_east[130]``'s flop for ``_25996_/A`` at 330.5 ps and
+                              ``scan_out[12]``'s port buffer at 324.0 ps); ``fin_seq_q[31]/D`` at 288.8 ps,
+                              driven by ``u_partition4``, printed and left; setup and hold unchanged
 finish              131 s
-views, hand-off     about 10 min
+views, hand-off     570 s     the rest of the top's 3,764 s of layout in this run
 ==================  ========  ==============================================================================
 
 Partition: **SIGNOFF PASS mwl_partition: 28 passed** (``signoff run signoff/mwl_partition.toml -j 6 --record``, 1,572 s), every figure equal to the run at ``0c36d0b`` (setup +16.6 ps at SS, hold +9.2 ps at FF, 33,576 timed endpoints). Its own checks pass and each bad case fails them, stage WNS included (38.0 ps off).
@@ -218,6 +218,33 @@ The top's own checks, in its lane and after its sign-off: scan shift (72 chains,
 Flat timing by mode and corner: func SS setup +16.7 ps, hold +21.1 ps; func FF hold +8.6 ps; shift SS setup +358.1 ps, hold +21.1 ps; shift FF hold +8.6 ps; no unannotated driver and no unchecked pin.
 
 ``runs/signoff.csv`` holds this run's figures (the partition's rows unchanged, the top's new), and ``runs/rc_correlation.rst`` was written again by ``make check-rc`` in it.
+
+Hand-off set and integration figures
+------------------------------------
+
+The hand-off sets that this run wrote, and their read-back (``handoff-readback``, 522 s), give the same slack as sign-off in every session:
+
+::
+
+  level          mode   corner  setup WNS  setup TNS  hold WNS  hold TNS  endpoints unconstrained unannotated
+  mwl_partition  func   ss           16.6        0.0      25.9       0.0      17381             0           0
+  mwl_partition  func   tt          183.4        0.0      17.1       0.0      17381             0           0
+  mwl_partition  func   ff          238.6        0.0       9.2       0.0      17381             0           0
+  mwl_partition  shift  ss         7072.7        0.0      25.9       0.0      17381             0           0
+  mwl_partition  shift  tt         7183.4        0.0      17.1       0.0      17381             0           0
+  mwl_partition  shift  ff         7238.6        0.0       9.2       0.0      17381             0           0
+  mwl_top        func   ss           21.6        0.0      17.1       0.0      23231             0           0
+  mwl_top        func   tt          134.2        0.0      17.6       0.0      23231             0           0
+  mwl_top        func   ff          183.7        0.0       8.6       0.0      23231             0           0
+  mwl_top        shift  ss          365.2        0.0      17.1       0.0      23311             0           0
+  mwl_top        shift  tt          583.0        0.0      17.6       0.0      23311             0           0
+  mwl_top        shift  ff          706.3        0.0       8.6       0.0      23311             0           0
+
+  PASS handoff_readback 12 sessions on mwl_partition, mwl_top
+
+The first lines of the hand-off SDCs name the reference registers (the same in both modes): the partition's ``u_granule_list.next_granule[949]`` at SS (early 347.7 ps, late 399.9 ps), ``[455]`` at TT (254.6, 291.2) and ``[329]`` at FF (203.2, 231.4); the top's clk ``u_tracker.entry[104].contents[5]`` at SS (640.1, 727.1), ``fin_seq_q[38]`` at TT (481.4, 543.5) and ``u_steer.owner_dest[2]`` at FF (389.4, 438.2); its hclk ``u_cdc.idle_block`` (102.7 and 120.8 at SS, 76.7 and 89.9 at TT, 62.1 and 72.3 at FF). Sign-off's clocks check gives the mean arrival at the port registers: the top's clk 683.6, 512.4 and 413.8 ps at SS, TT and FF, hclk 129.2, 95.6 and 76.7 ps, the partition's clk 373.8, 272.9 and 217.3 ps.
+
+``PIN_MAP_DB=build/NAME/final.odb openroad -no_init -exit scripts/handoff/pin_map.tcl`` on both final databases, after this run: the pins, supply pins and partition places are those of the floorplan as before (no blockage, obstruction or halo); the partition's 919 port buffers stand a median 109.6 um from their pins, 186.2 um at most (``tq_data[33]``), ``pw_data[245]``'s 139.7 um. The partition's Liberty gives that pin the lowest input limit, 135 ps at SS and TT and 134 ps at FF, up to 319 ps, median 244 ps at SS and 243 ps at TT and FF, over 645 inputs. The top's ``rst_n`` pins of the partitions are driven from ``part_rst_n[0]`` through three or four repeaters.
 
 Release bars
 ------------

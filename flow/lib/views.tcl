@@ -42,10 +42,8 @@ write_timing_model -library_name $block(name)_$view -cell_name $block(name) $lib
 # with 61 fF of wire to four partitions gave 1.65 ns at u_partition3/pw_data[484]). Each input pin
 # gets the library's limit less what the partition's own net from that pin adds to its loads' slew,
 # measured here on this corner's parasitics at an input transition of three quarters of the limit: a
-# pin driven within its limit keeps every load inside within the library's. On the partition of
-# ed18322 at SS the limits run from 145 ps (rst_n, whose input buffer stands 137 um from its pin)
-# to 319 ps, median 239 ps, over 645 inputs. Written after the model, since the transition set for
-# the measurement must not shape the model's arcs. The model's constraints at the inputs are scalars
+# pin driven within its limit keeps every load inside within the library's. Written after the model,
+# since the transition set for the measurement must not shape the model's arcs. The model's constraints at the inputs are scalars
 # taken at a sharp edge, so a slower edge inside the limit makes the data later than the view says:
 # flat timing across the levels reads it.
 proc input_slew_limits {} {

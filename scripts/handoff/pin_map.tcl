@@ -1,3 +1,5 @@
+# Pins, supply pins, blockages, hard-block places and port buffers of a final database, for the
+# integration notes: PIN_MAP_DB=build/NAME/final.odb openroad -no_init -exit scripts/handoff/pin_map.tcl
 read_db $::env(PIN_MAP_DB)
 
 set top [ord::get_db_block]
@@ -91,4 +93,43 @@ foreach inst [$top getInsts] {
   }
   puts [format "macro %-40s %-16s %-3s %s %s %s %s halo %s" [$inst getName] [[$inst getMaster] getName] \
     [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $margin]
+}
+
+# port buffers (named inputN and outputN by the flow's port buffering) and their distance from the pin,
+# as the sum of the x and y distances between the pin's centre and the buffer's
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set distances {}
+foreach bterm [$top getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  lassign [centre [$bterm getBBox]] pin_x pin_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    lassign [centre [$inst getBBox]] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $units}]
+    lappend distances [list $distance [$bterm getName] [$inst getName]]
+    puts [format "buffer %-24s %-12s %8.1f um" [$bterm getName] [$inst getName] $distance]
+  }
+}
+if {[llength $distances] > 0} {
+  set distances [lsort -real -index 0 $distances]
+  set count [llength $distances]
+  set middle [expr {$count / 2}]
+  if {$count % 2 == 0} {
+    set median [expr {([lindex $distances $middle-1 0] + [lindex $distances $middle 0]) / 2.0}]
+  } else {
+    set median [lindex $distances $middle 0]
+  }
+  lassign [lindex $distances end] farthest far_pin far_inst
+  puts [format "port buffers %d, median %.1f um from the pin, farthest %.1f um (%s, %s)" $count $median \
+    $farthest $far_pin $far_inst]
+} else {
+  puts "port buffers 0"
 }
